@@ -16,7 +16,10 @@ across boundaries and corners, clock and power plans, and the design's own
 hazards), and only faults that could be shown with a failing case were kept.
 Findings R13 to R17 came from a later reading of the plan against its
 arithmetic and reset rules, and finding R18 from the derivation of the channel
-timing in the Linden-ANMF Detector Specification, section 5.3. The plan was
+timing in the Linden-ANMF Detector Specification, section 5.3. Finding R19
+came from the first global routing, and R20 to R23 from a review of the
+two-row floorplan that replaced the plan's three rows, with the requirements,
+the plan and the change as input. The plan was
 changed wherever a fix is listed, and the Linden-ANMF Detector Specification
 and the Linden-ANMF Interface state the result.
 
@@ -237,6 +240,65 @@ sign-off miss. The last column gives the state of the cover at commit
      - Bench runs steering and core_reset, which load steering vectors at
        these spacings while the core runs and fail on any dropped write.
      - Passes.
+   * - R19
+     - The middle macro row (``u_white1``, ``u_steer``) blocks Metal1 to
+       Metal4 over 1,609 um at mid-height, and Metal5 runs horizontally
+       above it, so no net can cross it vertically. The placer split the
+       whitener across the row, and global routing overflowed by 2,281
+       (1,665 vertical entries, every one over the row).
+     - high
+     - Two macro rows along the long edges. The core of the synthesized
+       netlist (3,856 um) holds every macro in two rows, with ``u_steer`` at
+       the east end of the north row's west group and ``u_white1`` at the
+       east end of the south row.
+     - Global routing with no overflow, in a run record.
+     - Open until a run of the two-row floorplan routes.
+   * - R20
+     - The two rows fit only at the present size. The north row needs
+       3,761.12 um of core, which at 52% utilization and 4:1 needs a cell
+       area of at least 1.093 mm2 with scan flops. A netlist 8% smaller
+       overruns the row by tens of microns.
+     - medium
+     - The outline is frozen with the RTL at 1.188 mm2. The macro stage
+       fails when a macro lies outside the core or overlaps another, so a
+       smaller netlist stops the flow instead of placing a wrong row.
+     - The macro stage's own check, and ``scripts/check_floorplan.tcl`` in
+       CI.
+     - Passes at the frozen size.
+   * - R21
+     - The first clock tree clocked the corner macros last, not early. With
+       the root at the west edge's middle, the north-east and south-east
+       macro clock pins lie 3.1 to 3.9 mm away, and the three-row tree gave
+       them 4.55 ns of latency against 1.70 ns for the earliest registers.
+       Late macro clocks worsen the read paths and do not pay the hold of
+       R10.
+     - medium
+     - The SRAM clock pins hang on the register tree beside a leaf buffer,
+       so that they take the latency of the registers around them. The
+       planned fishbone is to make the latency even along the die.
+     - Skew and latency by group of sinks in the clock-tree check and the
+       run record.
+     - Open.
+   * - R22
+     - The soft keep-outs beyond the pin sides did not collect the hold
+       cells. In the first tree only 28 of 1,821 delay cells stood in them,
+       and of 229 delay cells on SRAM input paths none was within 40 um of
+       its pin.
+     - low
+     - No change yet. The keep-outs keep the rows at the pins free of logic,
+       and hold repair places its cells near the loads it buffers. Delay
+       cells by path type are to be reported in the run record.
+     - Run record of the routed design.
+     - Open.
+   * - R23
+     - Global routing can drop the trunk rule of a congested clock net with
+       only a warning (GRT-0273). It did so on 13 trunk nets of the
+       three-row layout.
+     - low
+     - The clock-tree check reads the width of every routed trunk wire and
+       fails on any wire below double width or outside Metal4 and Metal5.
+     - ``scripts/check_clock_tree.tcl`` on the routed design.
+     - Open until the routed design is checked.
 
 2. Status
 =========

@@ -795,22 +795,28 @@ declared, from the synthesized netlist with scan flops of that time.
 8.2 Macro rows
 --------------
 
-The macros span 6,700 um in all and stand in three rows, each with its pins
-facing the logic that uses them. The plan chose three rows because two rows
-of its estimated 3,210 um could not hold the macros. The core of run P2 is
-longer, and the three rows are kept. The rows are given in the following
-table.
+The macros span 6,699 um in all. The plan put them in three rows, because
+two rows of its estimated 3,210 um core could not hold them. The core of the
+synthesized netlist is 3,856 um long, and two rows along the long edges hold
+every macro with 40 um between neighbours and both 80 um channels. The
+third row of the plan stood at mid-height across 1,609 um of the logic and
+blocked Metal1 to Metal4 there, while Metal5 runs horizontally, so no net
+could cross it vertically. Global routing of that layout overflowed over the
+row (run G1), and the row was removed. The north row is the longer, at
+3,761 um, so two rows hold only while the cell area with scan flops is at
+least 1.093 mm2 (at 52% and 4:1). The netlist has 1.188 mm2. The rows are
+given in the following table.
 
 ========================  ===========  ================================  ===========================
 Row                       Orientation  Macros, west to east              Logic beside the pins
 ========================  ===========  ================================  ===========================
 North, on the core edge   R0, pins     ``u_snap0``, stream channel,      writer under the channel,
-                          south        ``u_snap1``, ``u_cov_re``,        engine between snapshot
-                                       ``u_cov_im``                      and covariance pins
-Middle, from the east     R0, pins     ``u_white1``, ``u_steer``         whitener and lane below
-edge about 1,630 um in    south
-South, on the core edge,  MX, pins     ``u_factor0``, ``u_factor1``,     lane and detector above,
-east part                 north        report channel, ``u_white0``      detector over the channel
+                          south        ``u_snap1``, ``u_steer`` from     engine between snapshot
+                                       the west edge, ``u_cov_re``,      and covariance pins,
+                                       ``u_cov_im`` from the east edge   whitener under ``u_steer``
+South, on the core edge   MX, pins     ``u_factor0``, ``u_factor1``,     lane and detector above,
+                          north        report channel, ``u_white0``,     detector over the channel
+                                       ``u_white1`` from the east edge
 ========================  ===========  ================================  ===========================
 
 The sample pins sit on the north edge over an 80 um channel between
@@ -818,12 +824,12 @@ The sample pins sit on the north edge over an 80 um channel between
 80 um channel between ``u_factor1`` and ``u_white0``. Clocks, resets, ring and
 scan pins are on the west edge, with the clocks at its middle.
 
-The lane and the whitener sit in the band between the middle and south rows,
-which all four lane memories and ``u_steer`` face. Buses that cross bands
-(engine to factor banks, snapshot to lane) carry pipeline registers and pass
-round the west end of the middle row. Every macro has a halo of at least
-20 um, widened on its pin side as global routing requires. The capture flops
-and pipeline registers of the lane memories are placed at the pins by script.
+The logic fills one band between the rows, 680 to 830 um tall, which every
+macro faces. The engine, the whitener and the lane each read memories in
+both rows, so their buses cross the band in the open. Every macro has a halo
+of 20 um and a hard halo of 30 um on its pin side. Beyond the pin side lies a
+soft keep-out of whole rows, 20,000 um2 in all, which global placement leaves
+empty for the hold delay cells of the SRAM inputs.
 
 8.3 Power grid
 --------------
@@ -837,9 +843,9 @@ most 3% on each rail.
 --------------
 
 The ``clk_core`` tree is a fishbone from the root on the west edge. A Metal5
-spine runs along the core's mid-height and Metal4 ribs run into the bands. The
-fanout limit of 8 of the library binds clock nets too, so the tree is built
-in levels. The planned levels are given in the following table.
+spine runs along the core's mid-height and Metal4 ribs run north and south
+into the band. The fanout limit of 8 of the library binds clock nets too,
+so the tree is built in levels. The planned levels are given in the following table.
 
 ==================  ==========  =====================================
 Level               Count       Loads

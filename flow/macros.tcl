@@ -61,8 +61,8 @@ proc pins_facing {inst} {
 # Rows
 # ----------------------------------------------------------------------------
 
-# Place one row: each anchored group is packed from its core edge. The
-# level is north, south or a y coordinate in microns for the lower edge.
+# Place one row on the north or south core edge: each anchored group is
+# packed from the core edge that anchors it
 proc place_row {groups level pins_facing} {
   global block core site_width macro_gap channel_width
   foreach {anchor names} $groups {
@@ -91,10 +91,10 @@ proc place_row {groups level pins_facing} {
     }
     foreach {inst offset} $items {
       set master [$inst getMaster]
-      switch -- $level {
-        north   { set y [expr {[$core yMax] - [$master getHeight]}] }
-        south   { set y [$core yMin] }
-        default { set y [to_dbu $level] }
+      if {$level eq "north"} {
+        set y [expr {[$core yMax] - [$master getHeight]}]
+      } else {
+        set y [$core yMin]
       }
       $inst setOrient [orientation_facing $master $pins_facing]
       $inst setLocation [expr {$start + $offset}] $y
@@ -107,12 +107,8 @@ set site [core_site]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_height [expr {double([$core dy]) / $dbu}]
-set middle_level [expr {double([$core yMin]) / $dbu + round($middle_row_level * $core_height / $row_height) * $row_height}]
-
-place_row $north_row  north         south
-place_row $middle_row $middle_level south
-place_row $south_row  south         north
+place_row $north_row north south
+place_row $south_row south north
 
 check_macros
 

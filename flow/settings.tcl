@@ -92,14 +92,14 @@ set macro_halo       20.0
 set pin_side_halo    30.0
 set macro_gap        40.0
 set channel_width    80.0
-set middle_row_level 0.5
 set hold_reserve_um2 20000.0
 
 # Each row is packed from the core edge that anchors it, west to east, with
-# a channel where a name is "channel" and macro_gap between macros
-set north_row  {west {u_snap0 channel u_snap1} east {u_cov_re u_cov_im}}
-set middle_row {east {u_white1 u_steer}}
-set south_row  {east {u_factor0 u_factor1 channel u_white0}}
+# a channel where a name is "channel" and macro_gap between macros. Both
+# rows stand on the core's long edges, so that no macro row crosses the
+# logic between them.
+set north_row {west {u_snap0 channel u_snap1 u_steer} east {u_cov_re u_cov_im}}
+set south_row {east {u_factor0 u_factor1 channel u_white0 u_white1}}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -15,8 +15,6 @@ set aspect_margin          0.005
 set minimum_halo           20.0
 set hold_reserve_target    20000.0
 set channel_target         80.0
-set middle_row_inset       1630.0
-set middle_row_margin      0.05
 set top_signal_layer       Metal5
 set top_supply_layer       TopMetal1
 
@@ -112,13 +110,11 @@ proc macro_box {name} {
 }
 
 set rows {
-  north  {u_snap0 u_snap1 u_cov_re u_cov_im}  south
-  middle {u_white1 u_steer}                   south
-  south  {u_factor0 u_factor1 u_white0}       north
+  north {u_snap0 u_snap1 u_steer u_cov_re u_cov_im}    south
+  south {u_factor0 u_factor1 u_white0 u_white1}        north
 }
 foreach {row names facing} $rows {
   set previous ""
-  set level ""
   foreach name $names {
     if {[catch {find_macro $name} inst]} {
       result 0 macro_$name $inst
@@ -130,13 +126,6 @@ foreach {row names facing} $rows {
     switch -- $row {
       north  { set ok [expr {[$box yMax] == [$core yMax]}]; set where "top [microns [$box yMax]] um" }
       south  { set ok [expr {[$box yMin] == [$core yMin]}]; set where "bottom [microns [$box yMin]] um" }
-      middle {
-        if {$level eq ""} {
-          set level [$box yMin]
-        }
-        set ok [expr {[$box yMin] == $level && [$box yMin] > [$core yMin] && [$box yMax] < [$core yMax]}]
-        set where "bottom [microns [$box yMin]] um"
-      }
     }
     if {$previous ne "" && [$box xMin] <= [[[find_macro $previous] getBBox] xMax]} {
       set ok 0
@@ -152,9 +141,6 @@ foreach {west east} {u_snap0 u_snap1 u_factor1 u_white0} {
   result [expr {abs($gap - $channel_target) < 0.5}] channel_$west [format "%.2f um between %s and %s" $gap $west $east]
 }
 
-set inset [microns [expr {[$core xMax] - [[macro_box u_white1] xMin]}]]
-result [expr {abs($inset - $middle_row_inset) <= $middle_row_margin * $middle_row_inset}] middle_row_inset \
-  [format "%.0f um from the east edge, target about %.0f um" $inset $middle_row_inset]
 
 # ----------------------------------------------------------------------------
 # Halos and keep-outs
