@@ -24,13 +24,9 @@ check_placement -verbose
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer    [lindex [split $signal_layers -] 1]
-
+set_routing_layers -signal $signal_layers
 detailed_route \
   -output_drc $stage_dir/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -verbose 1
 
 write_db $stage_dir/$top_module.odb
