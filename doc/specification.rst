@@ -81,19 +81,19 @@ whose cell count lies nearest the plan. The first synthesis of the full RTL
 with one lane is recorded with the placement runs P1 and P2 of the run table.
 Its figures are compared with the plan in the following table.
 
-=======================================  ================  ================
-Figure                                   Plan              First synthesis
-=======================================  ================  ================
-Logic cells (buffers and ties aside)     about 31,000      81,115
-Scan flops                               about 5,000       7,785
-Cell area with scan flops                about 0.59 mm2    1.184 mm2
-=======================================  ================  ================
+=======================================  ================  ================  ================
+Figure                                   Plan              First synthesis   Frozen RTL (P4)
+=======================================  ================  ================  ================
+Logic cells (buffers and ties aside)     about 31,000      81,115            84,350
+Scan flops                               about 5,000       7,785             8,020
+Cell area with scan flops                about 0.59 mm2    1.184 mm2         1.188 mm2
+=======================================  ================  ================  ================
 
 Most of the difference lies in the arithmetic, with four complex 16x16
 multipliers (engine, whitener and two in the lane) and three scalers. A
 second lane would add its two multipliers and its scaler again and move the
-count further from the plan, so ``LANES`` is set to 1. The size check of the
-sign-off command has not yet been run on this netlist.
+count further from the plan, so ``LANES`` is set to 1. The frozen netlist
+stays below the sign-off ceiling of 93,000 logic cells.
 
 2. Data formats and arithmetic
 ==============================
@@ -384,6 +384,17 @@ The report FIFO holds 16 x LANES entries. A cell's 8 bin results enter the
 detector only when the FIFO and the detector pipeline together have room for
 8 x LANES more reports, so no report is lost. Otherwise the lane stalls, the
 snapshot ring fills and ``sample_ready`` falls.
+
+3.7 Latency
+-----------
+
+The latency of a segment is counted in ``clk_core`` cycles from the edge at
+which the last word of the vector that completes its training set is
+accepted to the edge at which the report of its first cell in bin 0 is
+transferred. It is exactly 1,047 cycles when that vector arrives with the
+engine, the whitener and the lane idle, no further word is accepted before
+that report, ``report_ready`` is held at 1 and no column of the factor is
+clamped. A clamped column shortens the Cholesky step and the latency.
 
 4. Memories
 ===========
@@ -774,23 +785,25 @@ Macro                                  Size (um)           Count   Area (mm2)
 total                                                      9       0.746
 =====================================  ==================  ======  ==========
 
-The first synthesis gives a cell area with scan flops of 1,184,255 um2
-(section 1.3), and with the macros the total is 1,930,534 um2. At 52% the core
-is 1,930,534 / 0.52 = 3.713 mm2, which at 4:1 is about 3,853 by 963 um. The
-outline that run P2 placed is given in the following table.
+The RTL is frozen at commit 01017d5, whose RTL was last changed in commit
+abf8d93. Its netlist has a cell area with scan flops of 1,188,026 um2
+(section 1.3, run P4), and with the macros the total is 1,934,305 um2. At 52%
+the core is 1,934,305 / 0.52 = 3.720 mm2, which at 4:1 is about 3,856 by
+964 um. The frozen outline is given in the following table.
 
 =============================  ===========================
-Figure                         Run P2
+Figure                         Frozen at 01017d5
 =============================  ===========================
 Core                           3,855.84 x 963.90 um
 Die                            3,916.32 x 979.02 um
-Utilization at floorplan       51.94%
+Utilization at floorplan       52.04%
 =============================  ===========================
 
-The core is the computed size rounded to whole rows and sites. The plan had
-estimated 2.57 mm2 (about 3,210 by 800 um) from about 31,000 cells. The
-outline is not frozen. It is fixed at RTL freeze, which has not been
-declared, from the synthesized netlist with scan flops of that time.
+The core is the computed size rounded to whole rows and sites, with margins
+of 30.24 um east and west and 7.56 um north and south. The plan had
+estimated 2.57 mm2 (about 3,210 by 800 um) from about 31,000 cells. After
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 8.2 Macro rows
 --------------
@@ -899,9 +912,11 @@ Run (``+test=``)   Content
 workload           two sweeps of 8 segments with ``report_ready`` at 1, prints
                    ``FIGURE cycles_per_vector N`` over the second sweep and gives
                    the activity for power
-backpressure       sweeps of 3 segments with every bin detecting,
-                   ``report_ready`` held low for 10,000 cycles, the ring must fill
-                   and the stream stop, then random ``report_ready``
+backpressure       segments 0 and 1 of a 3-segment sweep, each started from
+                   idle, with the latency of section 3.7, then sweeps of 3
+                   segments with every bin detecting, ``report_ready`` held low
+                   for 10,000 cycles, the ring must fill and the stream stop,
+                   then random ``report_ready``
 sweep4             sweeps of 4 segments with random source gaps and random
                    ``report_ready``, held low for 3,000 cycles
 corners            full scale at -32768 with the largest loading, full scale at
@@ -969,13 +984,10 @@ A check that cannot run fails.
 
 The items below are open.
 
-* The first synthesis has 81,115 logic cells against the planned 31,000
+* The frozen netlist has 84,350 logic cells against the planned 31,000
   (section 1.3).
-* The outline of section 8.1 comes from run P2 and is not frozen, because RTL
-  freeze has not been declared.
-* The clock tree counts and insertion delay of section 8.4 and the delay cell
-  reservation of section 7.2 are estimates. No clock tree has been built and
-  no routed timing exists.
+* The clock tree is the tool's levelled tree, not the fishbone of section
+  8.4. Its insertion delay is about 3.7 ns at the slow corner (run C2).
 * No mode times scan capture (``scan_en`` 0, ``test_mode`` 1).
 * The write spacing of section 5.3 and the status delay rest on a derivation.
   The testbench still spaces channel writes by 8 ``clk_ring`` cycles and

@@ -21,4 +21,8 @@ P3     f62561a   placement   +0.086    0.0        -0.551     n/a       n/a    1.
 S1     efb3f90   scan        -0.681    -27.05     n/a        n/a       n/a    1.43        first_clock_tree.rst
 C1     efb3f90   clock tree  -1.589    -96.28     +0.064     n/a       n/a    n/a         first_clock_tree.rst
 G1     efb3f90   global rt   n/a       n/a        n/a        2,281     n/a    n/a         first_clock_tree.rst
+P4     01017d5   placement   +0.414    0.0        -0.559     n/a       n/a    1.29        two_rows.rst
+S2     01017d5   scan        +0.412    0.0        n/a        n/a       n/a    1.29        two_rows.rst
+C2     01017d5   clock tree  +0.157    0.0        +0.067     n/a       n/a    1.42        two_rows.rst
+G2     01017d5   global rt   +0.135    0.0        +0.059     0         n/a    1.43        two_rows.rst
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================

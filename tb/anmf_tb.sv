@@ -45,12 +45,14 @@ module anmf_tb;
   localparam real RESET_NS       = 160.0;
   localparam real WATCHDOG_NS    = 40.0e6;
 
-  localparam int WRITE_SPACING  = 8;
-  localparam int STEER_SPACING  = 10;
-  localparam int RESEND_WAIT    = 8;
-  localparam int CELL_LIMIT     = 112;
-  localparam int PIPELINE_LIMIT = 3000;
-  localparam int RING_CELLS     = 128;
+  localparam int WRITE_SPACING   = 8;
+  localparam int STEER_SPACING   = 10;
+  localparam int RESEND_WAIT     = 8;
+  localparam int CELL_LIMIT      = 112;
+  localparam int PIPELINE_LIMIT  = 3000;
+  localparam int RING_CELLS      = 128;
+  localparam int MEMBER_LIMIT    = 72;
+  localparam int SEGMENT_LATENCY = 1047;
 
   localparam int SAMPLE_DEPTH   = 8192;
   localparam int EXPECT_DEPTH   = 4096;
@@ -397,10 +399,15 @@ module anmf_tb;
   int          ready_mode       = READY_ALWAYS;
   int          ready_percent    = 100;
   int          ready_limit      = 0;
+  int          marked_report    = -1;
+  longint      marked_cycle     = 0;
 
   function automatic void take_report(input logic [63:0] report);
     if (report_count < RECEIVED_DEPTH) begin
       received[report_count] = report;
+    end
+    if (report_count == marked_report) begin
+      marked_cycle = core_cycle;
     end
     case (scoreboard_mode)
       SB_NONE: begin
@@ -462,17 +469,25 @@ module anmf_tb;
   bit          report_stalled     = 1'b0;
   logic [63:0] stalled_report     = 64'h0;
 
+  // The reset rules start at the second rising edge. A reset that is low
+  // from time zero gives the simulator no falling edge, so a register from
+  // a random start takes it only at its first clock edge.
+  bit          core_edge_seen     = 1'b0;
+
   always @(posedge clk_core) begin : core_rules
     bit in_reset;
 
     in_reset = !rst_core_n || !core_reset_history[0] || !core_reset_history[1];
-    if (checks_armed) begin
+    if (checks_armed && core_edge_seen) begin
       if (in_reset && sample_ready) begin
         fail("sample_ready set while the core is in reset");
       end
       if (in_reset && report_valid) begin
         fail("report_valid set while the core is in reset");
       end
+    end
+    core_edge_seen = 1'b1;
+    if (checks_armed) begin
       // The unknown checks act only under a four-state simulator (Icarus)
       if (!in_reset && ($isunknown(sample_ready) || $isunknown(report_valid))) begin
         fail("core control output unknown after reset");
@@ -535,16 +550,19 @@ module anmf_tb;
     frame_count = frame_count + 1;
   endfunction
 
+  bit ring_edge_seen = 1'b0;
+
   always @(posedge clk_ring) begin : ring_monitor
     bit in_reset;
     bit replace;
 
     in_reset = !rst_ring_n || !ring_reset_history[0] || !ring_reset_history[1];
     ring_settle = in_reset ? 0 : ring_settle + 1;
+    if (checks_armed && ring_edge_seen && in_reset && ring_out_valid) begin
+      fail("ring_out_valid set while the ring is in reset");
+    end
+    ring_edge_seen = 1'b1;
     if (checks_armed) begin
-      if (in_reset && ring_out_valid) begin
-        fail("ring_out_valid set while the ring is in reset");
-      end
       if (!in_reset && $isunknown(ring_out_valid)) begin
         fail("ring_out_valid unknown after reset");
       end
@@ -1023,6 +1041,71 @@ module anmf_tb;
     $display("FIGURE cycles_per_vector %0d", (cycles + intervals - 1) / intervals);
   endtask
 
+  // Segments 0 and 1 each start from idle: the stream stops one vector short
+  // of the training set until the engine and the lane are done, and the
+  // latency runs from the last word of that vector to the report of the
+  // segment's first cell in bin 0.
+  task automatic check_segment_latency(input string label);
+    int     cells;
+    int     last_cell;
+    int     first;
+    int     count;
+    longint latency;
+
+    cells = 82;
+    set_enable(1'b1);
+    scoreboard_start(SB_ORDER, 0);
+    set_ready(READY_ALWAYS, 100);
+    stream_clear();
+    stream_append_case(0, 0, cells * 8);
+    for (int segment = 0; segment < 2; segment++) begin
+      last_cell = segment == 0 ? 65 : 32 * segment + 49;
+      first = 0;
+      while (first < case_reports[0] && report_segment[0][first] < segment) begin
+        first = first + 1;
+      end
+      if (first >= case_reports[0] || expected[0][first][63:45] != {16'(32 * segment), 3'd0}) begin
+        fail($sformatf("%s: %s has no report for cell %0d in bin 0", label, case_name[0], 32 * segment));
+        return;
+      end
+
+      stream_play(last_cell * 8);
+      wait_stream(label);
+      wait_reports(first, 40000, label);
+      wait_cycles(longint'(last_cell) * 2 * MEMBER_LIMIT + PIPELINE_LIMIT);
+      if (report_count != first) begin
+        fail($sformatf("%s: %0d reports before segment %0d, expected %0d", label, report_count, segment, first));
+      end
+
+      measure_last_word = last_cell * 8 + 7;
+      marked_report = first;
+      stream_play((last_cell + 1) * 8);
+      wait_reports(first + 1, 20000, label);
+      latency = marked_cycle - measure_last_cycle;
+      $display("%s: segment %0d reports %0d cycles after its training set", label, segment, latency);
+      if (latency != SEGMENT_LATENCY) begin
+        fail($sformatf("%s: segment %0d reports %0d cycles after its training set, expected %0d", label,
+                       segment, latency, SEGMENT_LATENCY));
+      end
+    end
+
+    // The lane stops at the first cell not yet written
+    count = 0;
+    while (count < case_reports[0] && report_segment[0][count] < case_segments[0]
+           && expected[0][count][63:48] < cells) begin
+      count = count + 1;
+    end
+    wait_reports(count, 40000, label);
+    wait_cycles(2000);
+    if (report_count != count) begin
+      fail($sformatf("%s: %0d reports for %0d cells, expected %0d", label, report_count, cells, count));
+    end
+    set_enable(1'b0);
+    wait_cycles(200);
+    scoreboard_start(SB_NONE, 0);
+    marked_report = -1;
+  endtask
+
   // Reports held back until the snapshot ring is full, then taken at random
   task automatic run_backpressure();
     longint held_words;
@@ -1030,6 +1113,7 @@ module anmf_tb;
 
     load_case("sweep3_all", 0);
     program_case(0);
+    check_segment_latency("segment latency");
     set_ready(READY_HELD, 0);
     start_case(0, SB_ORDER);
     wait_cycles(5000);
