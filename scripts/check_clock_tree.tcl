@@ -178,6 +178,11 @@ if {![llength $trunk_nets]} {
   error "no trunk nets found"
 }
 
+# The Tcl interface reads routed wires only through the path iterator
+set path_iterator [odb::new_dbWirePathItr]
+set path          [odb::new_dbWirePath]
+set path_shape    [odb::new_dbWirePathShape]
+
 set missing_rule {}
 set off_layer {}
 set narrow {}
@@ -193,21 +198,25 @@ foreach net $trunk_nets {
     lappend unrouted [$net getName]
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
-    set width  [expr {min([$shape getDX], [$shape getDY])}]
-    if {[$layer getName] in $trunk_layers} {
-      if {$width < 2 * [$layer getWidth]} {
-        lappend narrow [format "%s %s %.3f um" [$net getName] [$layer getName] [expr {double($width) / $dbu}]]
+  odb::dbWirePathItr_begin $path_iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        continue
       }
-    } elseif {$length > $access_patch_limit} {
-      lappend off_layer [format "%s %s %.2f um" [$net getName] [$layer getName] $length]
-    } else {
-      set patch_length [expr {$patch_length + $length}]
+      set layer [$shape getTechLayer]
+      set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
+      set width  [expr {min([$shape getDX], [$shape getDY])}]
+      if {[$layer getName] in $trunk_layers} {
+        if {$width < 2 * [$layer getWidth]} {
+          lappend narrow [format "%s %s %.3f um" [$net getName] [$layer getName] [expr {double($width) / $dbu}]]
+        }
+      } elseif {$length > $access_patch_limit} {
+        lappend off_layer [format "%s %s %.2f um" [$net getName] [$layer getName] $length]
+      } else {
+        set patch_length [expr {$patch_length + $length}]
+      }
     }
   }
 }

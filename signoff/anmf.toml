@@ -58,12 +58,27 @@ scheme = "synchroniser"
 from   = ["u_ring.ring_alive", "u_ring.command_request", "u_ring.status_acknowledge"]
 reason = "ring reset level and channel toggles into clk_core"
 
+# The core port's output registers take the ring slice's net names in the
+# flat netlist
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_core_port.core_alive", "u_ring.u_core_port.command_acknowledge", "u_ring.u_core_port.status_request"]
-reason = "core reset level and channel toggles into clk_ring"
+from   = ["u_ring.command_acknowledge", "u_ring.status_request"]
+reason = "channel toggles into clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring.core_alive"]
+reason = "core reset level into clk_ring, where it holds the ring half of the channel in reset"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.command_address", "u_ring.command_index", "u_ring.command_data", "u_ring.u_core_port.status_payload"]
+from   = ["u_ring.command_address", "u_ring.command_index", "u_ring.command_data", "u_ring.status_payload"]
 reason = "payloads held until the synchronized toggle is acknowledged"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["report_data[44]"]
+reason = "bit 44 of the report is reserved and always 0"

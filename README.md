@@ -38,12 +38,13 @@ commit it was measured on.
 | DRC, LVS, antennas | clean | not run | | | open |
 | Scan shift through every chain | every chain shifts | 8 of 8 chains on the tree's netlist | S1, C1 | efb3f90 | passes before routing |
 
-Three mutants survive the testbench. Two are shown unreachable by a pdr
-proof (a whitener launch match stuck at 1 and an off-loop read condition in
-the lane's substitution). The third (the whitener's first-row term count
-stuck at 0) only lengthens the steering whitening by about 56 cycles per
-segment with the same results, and no port shows it. A Cholesky read
-condition that surfaced after the last engine change is not analysed yet.
+Two mutants survive the testbench. The whitener's norm-phase launch match
+stuck at 1 cannot be reached, because a held launch in that phase always
+falls on term 5 and never on term 7. The Cholesky covariance read enable
+stuck at 1 adds 56 covariance reads per factorization whose data no output
+uses. The ports and every memory write were identical to the clean RTL in all
+12 runs, and no proof of it was run. The whitener's row-0 term count, which
+survived before, is now caught by the latency check of the backpressure run.
 The open sign-off items are listed with their figures in `signoff/pending`.
 
 The plan estimated about 31,000 cells. The first synthesis of the full RTL,
