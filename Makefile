@@ -104,7 +104,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/stamp
 	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
 
 $(BUILD)/cts/stamp: $(BUILD)/scan/$(TOP).odb FORCE
-	$(call stamp,$< flow/cts.tcl $(TIMED_STAGE))
+	$(call stamp,$< flow/cts.tcl flow/clock_fishbone.tcl $(TIMED_STAGE))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 
@@ -118,7 +118,12 @@ $(BUILD)/route/stamp: $(BUILD)/grt/$(TOP).odb FORCE
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp
 	$(call stage,route,$(OPENROAD) flow/detailed_route.tcl)
 
-$(BUILD)/final/stamp: $(BUILD)/route/$(TOP).odb FORCE
+$(BUILD)/eco/stamp: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$< flow/eco.tcl $(SETTINGS) $(SDC_FUNC) constraints/long_life.tcl)
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final/stamp: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(TIMED_STAGE))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp
 	$(call stage,final,$(OPENROAD) flow/finish.tcl)
@@ -128,11 +133,12 @@ $(BUILD)/gds/stamp: $(BUILD)/final/$(TOP).odb FORCE
 $(BUILD)/final/$(TOP).gds: $(BUILD)/gds/stamp
 	$(call stage,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) --out $@ --macros $(SRAM_MASTERS))
 
-.PHONY: scan cts grt route final gds
+.PHONY: scan cts grt route eco final gds
 scan:  $(BUILD)/scan/$(TOP).odb
 cts:   $(BUILD)/cts/$(TOP).odb
 grt:   $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco:   $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds:   $(BUILD)/final/$(TOP).gds
 

@@ -27,6 +27,11 @@ unset_case_analysis $test_ports
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Clock trunks route on Metal4 and Metal5 only, so clock wires are
+# estimated with those layers' resistance and capacitance in place of the
+# platform's clock value, which is about four times as resistive
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set repair_dont_use {
   sg13g2_IOPad*
   sg13g2_lgcp_1
@@ -64,15 +69,20 @@ puts "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the clock ne
 # Tree
 # ----------------------------------------------------------------------------
 
-# The library's fanout limit of 8 binds clock nets too, so leaf clusters
-# hold at most 8 sinks. The trunk rule is assigned before routing, since
-# repair on nets that carry a rule has failed (ODB-0445).
+source [file join [file dirname [info script]] clock_fishbone.tcl]
+
+# clk_ring keeps the tool's tree. The library's fanout limit of 8 binds
+# clock nets too, so leaf clusters hold at most 8 sinks. The trunk rule is
+# assigned before routing, since repair on nets that carry a rule has
+# failed (ODB-0445). Long-wire repair is left off, because it buffers the
+# long runs of the clk_core tree and breaks its level count.
 set cts_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance  100
 
 clock_tree_synthesis \
+  -clk_nets clk_ring \
   -root_buf sg13g2_buf_16 \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
@@ -81,8 +91,7 @@ clock_tree_synthesis \
   -distance_between_buffers $buffer_distance \
   -balance_levels \
   -apply_ndr none \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # Clock nets over the fanout limit

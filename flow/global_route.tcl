@@ -86,10 +86,10 @@ detailed_placement
 # Trunk rule and layers
 # ----------------------------------------------------------------------------
 
-# A clock net that drives no sink is a trunk net: the root, the levels of
-# the tree and the nets into the leaf buffers. It takes the double rule and
-# Metal4 and Metal5, which the global router applies to every clock net
-# that clocks no register.
+# A clock net that drives no register or macro is a trunk net: the root,
+# the levels of the tree, the nets into the clock gates and the nets into
+# the leaf buffers. It takes the double rule and Metal4 and Metal5, which
+# the global router applies to every clock net that clocks no register.
 source [file join [file dirname [info script]] clock_ndr.tcl]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
@@ -100,7 +100,7 @@ foreach net [$block getNets] {
   set trunk 1
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && ([$master isBlock] || ![string match sg13g2_buf_* [$master getName]])} {
+    if {![$iterm isOutputSignal] && ([$master isBlock] || ![regexp {^sg13g2_(buf_|slgcp_)} [$master getName]])} {
       set trunk 0
     }
   }

@@ -154,8 +154,9 @@ result [expr {$skew <= $core_skew_limit}] core_skew [format "%s %s: %.3f ns over
 # Trunk layers, width and rule
 # ----------------------------------------------------------------------------
 
-# A trunk net is a clock net whose loads are all tree buffers: the root,
-# every level of the tree and the nets into the leaf buffers
+# A trunk net is a clock net whose loads are all tree buffers or clock
+# gates: the root, every level of the tree, the nets into the clock gates
+# and the nets into the leaf buffers
 set trunk_nets {}
 dict for {name net} $clock_nets {
   set trunk 1
@@ -166,7 +167,7 @@ dict for {name net} $clock_nets {
     }
     incr loads
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} {
+    if {[$master isBlock] || ![regexp {^sg13g2_(buf_|slgcp_)} [$master getName]]} {
       set trunk 0
     }
   }

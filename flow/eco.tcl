@@ -1,0 +1,170 @@
+# ============================================================================
+# eco.tcl  Routed-database ECO: skew, SRAM pin loads, antennas
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set stage_dir $::env(BUILD_DIR)/eco
+file mkdir $stage_dir
+set_thread_count $threads
+
+read_db $::env(BUILD_DIR)/route/$top_module.odb
+
+# ----------------------------------------------------------------------------
+# Corners, constraints and extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Placement before the edits
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+set placed_before [placement_state]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Early clock branches
+# ----------------------------------------------------------------------------
+
+# Registers whose clock arrives more than the skew goal ahead of the latest
+# register get one buffer ahead of their leaf buffer. Only a few early
+# leaves are moved, because the late end (the report FIFO behind its entry
+# gates) would need the gates' whole branches rebuilt.
+set skew_goal 0.55
+
+set register_clocks [all_registers -clock_pins -clock clk_core]
+set latest 0.0
+foreach pin $register_clocks {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+
+set early_leaves {}
+foreach pin $register_clocks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $latest - $skew_goal} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$leaf getMaster] getName]] && [lsearch -exact $early_leaves $leaf] < 0} {
+        lappend early_leaves $leaf
+      }
+    }
+  }
+}
+
+set skew_buffers 0
+foreach leaf $early_leaves {
+  set input [$leaf findITerm A]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$input getName]] \
+    -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+  [$input getNet] setSigType CLOCK
+  incr skew_buffers
+}
+puts [format "latest register clock %.3f ns, %d early leaf buffers delayed" $latest $skew_buffers]
+
+# ----------------------------------------------------------------------------
+# Slew and load repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The SRAM pins carry limits of 0.6 ns and 64 fF that the placement
+# estimate missed. Repair works on the extracted values with a margin.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+
+# Every net on a new, moved or resized instance loses its wires, so that
+# the incremental routes reconnect it
+set rerouted {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "[dict size $rerouted] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing, antennas and fill
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# Each round of diodes reroutes only the nets that gained one
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $stage_dir/antennas.txt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $stage_dir/$top_module.odb
+
+set markers 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/route_drc.rpt]]
+}
+set stream [open $stage_dir/figures.txt w]
+puts $stream [format "%-24s %8d" "skew buffers"   $skew_buffers]
+puts $stream [format "%-24s %8d" "rerouted nets"  [dict size $rerouted]]
+puts $stream [format "%-24s %8d" "router markers" $markers]
+close $stream
