@@ -78,13 +78,14 @@ east   none
 ====================
 
 ``clk_core`` runs at 115 MHz and ``clk_ring`` at 25 MHz, asynchronous to each
-other. In shift mode both run at 25 MHz. The insertion delay of the
-``clk_core`` tree is estimated at 1.5 to 2 ns at the slow corner, and the
-Liberty view gives the built value. The port budgets of the Linden-ANMF
-Detector Specification, section 7.3, count from the mean clock arrival at the
-block's registers, so the chip's clock tree must balance that insertion delay
-against the chip registers at the other end of each port path. The SDC of each mode carries the
-budgets.
+other. In shift mode both run at 25 MHz. The ``clk_core`` registers of the
+routed run R1 see 2.6 to 3.3 ns of insertion delay at the slow corner, and
+the fishbone tree in trial about 1.5 to 1.9 ns. The Liberty view gives the
+built value. The port budgets of the Linden-ANMF Detector Specification,
+section 7.3, count from the mean clock arrival at the block's registers, so
+the chip's clock tree must balance that insertion delay against the chip
+registers at the other end of each port path. The SDC of each mode carries
+the budgets.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous, active low, and
 synchronized inside the block. Each must be held low for at least 160 ns, and

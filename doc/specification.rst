@@ -870,15 +870,33 @@ Leaf buffers        about 630   about 5,000 flops, the clock gates
                                 and the 13 SRAM clock pins
 ==================  ==========  =====================================
 
-The plan counted about 5,000 flops. The netlist of run P2 has 7,785 scan
-flops and 63 clock gates, with the 13 SRAM clock pins about 7,860 sinks, so at
-a fanout of 8 about 990 leaf buffers and about 125 rib drivers are expected.
+The plan counted about 5,000 flops. The frozen netlist has 8,020 scan flops
+and 63 clock gates, with the 13 SRAM clock pins about 8,100 sinks. The tree
+is built by ``flow/clock_fishbone.tcl``. A repeater chain carries the clock
+from the pin to the spine's centre, where a tree of fourfold branches feeds
+16 evenly spaced spine drivers, 15 of which have loads. Two levels of rib
+drivers hang on the spine, and leaves of at most 8 registers hang on the
+ribs. Each clock gate drives one or two buffers of its own, whose branch
+ends in leaves too, and the gate hangs at the depth that gives its
+registers the same number of cells from the pin as the free registers.
+The cells of the built tree are given in the following table (run C3).
 
-Every net above the leaf buffers is a trunk (section 6). The spine takes
-tracks reserved before signal routing, because the trunks compete with the
-signals and the SRAM straps for Metal4 and Metal5. The insertion delay is
-estimated at 1.5 to 2 ns at the slow corner. The counts and the delay are
-estimates until the tree is built.
+==================  ======  =====================================
+Level               Count   Loads
+==================  ======  =====================================
+Root and feed       6       spine tree
+Spine tree          5       spine drivers
+Spine drivers       15      rib drivers
+Rib drivers         59      leaves, clock gates
+Gate buffers        70      gated branches
+Gated branches      68      leaves
+Leaves              986     flops and the 13 SRAM clock pins
+==================  ======  =====================================
+
+Every net above the leaves is a trunk (section 6), the nets into the clock
+gates included. ``clk_ring`` has the tool's levelled tree. With clock wires
+estimated on Metal4 and Metal5, the register clock arrivals lie between
+1.54 and 1.93 ns at the slow corner after placement (run C3).
 
 9. Test
 =======
@@ -986,8 +1004,9 @@ The items below are open.
 
 * The frozen netlist has 84,350 logic cells against the planned 31,000
   (section 1.3).
-* The clock tree is the tool's levelled tree, not the fishbone of section
-  8.4. Its insertion delay is about 3.7 ns at the slow corner (run C2).
+* The fishbone of section 8.4 is in trial (run C3). The routed runs R1
+  and R2 have the tool's levelled tree, with about 3.7 ns of insertion delay
+  and 0.667 ns of skew at the slow corner.
 * No mode times scan capture (``scan_en`` 0, ``test_mode`` 1).
 * The write spacing of section 5.3 and the status delay rest on a derivation.
   The testbench still spaces channel writes by 8 ``clk_ring`` cycles and

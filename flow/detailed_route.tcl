@@ -31,6 +31,13 @@ detailed_route \
 
 write_db $stage_dir/$top_module.odb
 
+# Parasitics of the routed wires for the ECO stage. Extraction rewrites
+# the router's patches in memory, and a later detailed_route in the same
+# session stops on them (DRT-1010), so it runs after the checkpoint.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $stage_dir/$top_module.spef
+
 # The router leaves its last markers in the report, one "violation type"
 # line each
 set markers 0

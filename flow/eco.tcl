@@ -10,7 +10,7 @@ set_thread_count $threads
 read_db $::env(BUILD_DIR)/route/$top_module.odb
 
 # ----------------------------------------------------------------------------
-# Corners, constraints and extracted parasitics
+# Corners, constraints and the routed parasitics
 # ----------------------------------------------------------------------------
 
 define_corners slow fast
@@ -29,11 +29,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/routed.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/route/$top_module.spef
 }
 
 set block [ord::get_db_block]
