@@ -104,6 +104,9 @@ puts [format "latest register clock %.3f ns, %d early leaf buffers delayed" $lat
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
+# Hold cells at the SRAM inputs can break the pins' slew limit again
+repair_design -slew_margin 15 -cap_margin 15
+
 detailed_placement
 check_placement -verbose
 

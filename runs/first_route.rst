@@ -43,12 +43,18 @@ Hold at the slow corner binds at the SRAM data inputs, as finding R10
 predicted (``u_steer`` ``A_DIN[53]`` +0.06 ns, ``u_snap0`` ``A_DIN[2]``
 +0.08 ns).
 
-3. Sign-off run on R1
-=====================
+3. Sign-off runs on R1 and R2
+=============================
 
-The whole sign-off run on the database of R1 passed setup and hold in both
-modes at every corner, with its own extraction. The misses, each now in
-``signoff/pending`` with its figure, are these:
+The whole sign-off run on the database of R1 (``signoff run --record``,
+which wrote ``runs/signoff.csv``) passed setup (+0.399 ns) and hold
+(+0.001 ns, shift mode at the fast corner) in both modes at every corner,
+with its own extraction. DRC with the kit's extra rules, LVS, IR drop,
+power (46.4 mW on the workload), routing, equivalence, gate simulation,
+coverage and mutants passed too. DRC took just over three hours on a
+loaded machine. The verdict was FAIL, because ``signoff/pending`` had been
+written before the run and still listed checks that passed. The real
+misses are these:
 
 * Electrical: 29 SRAM input pins over the macros' slew limit at the slow
   corner (worst ``u_snap0`` ``A_DIN[20]``, 0.761 ns against 0.595 ns), and 14
@@ -61,8 +67,12 @@ modes at every corner, with its own extraction. The misses, each now in
   reserved report bit was not listed as a constant output. Both were
   corrected in commit 87b6293 and passed a rerun of those two checks.
 
-The project's clock-tree check (``scripts/check_clock_tree.tcl``) gave the
-figures below on R1.
+The clean-checkout ``make signoff`` of commit 87b6293 (run R2) rebuilt the
+same database and gave the same figures in every check that it had
+finished when this record was written, with structure and crossings
+passing. Its DRC, LVS, routing and IR checks were still running, so R2 has
+no verdict here. The project's clock-tree check
+(``scripts/check_clock_tree.tcl``) gave the figures below on R1 and R2.
 
 ================================  =========================================
 Item                              Result
@@ -85,3 +95,39 @@ detailed router leaves the guides near a pin, so the rule is not met yet.
 The first run of the trunk check failed with a Tcl error before it judged
 any wire, because the routed wire has no shape list in the Tcl interface.
 It now reads the wires through the path iterator.
+
+4. Routed ECO trial (E1)
+========================
+
+``flow/eco.tcl`` ran on the routed database of R1, reading the routed
+parasitics from a separate extraction. It delayed the 5 early leaf buffers,
+and repair on the extracted values inserted 51 buffers and resized 6 cells
+for 42 slew and 30 load misses, then 17 hold buffers. 268 nets were
+rerouted. The incremental detailed route ended with no marker, and one
+antenna round (14 diodes) left no violation. The first attempt, with the
+extraction in the same session, stopped in detailed routing with DRT-1010
+on 64 nets whose pin patches extraction had rewritten.
+
+Sign-off checks were run on E1 for electrical, antenna, slack and clocks
+only, with the clock-tree check at the slow corner in func mode.
+
+============================  ==========================  ==========================
+Item                          R1                          E1
+============================  ==========================  ==========================
+Antenna nets                  12                          0
+SRAM input slew, slow         29 over, worst 0.761 ns     19 over, worst 0.986 ns
+SRAM output load, slow        14 over, worst 84.7 fF      1 over, 68.45 fF
+Skew within clk_core, slow    0.667 ns                    0.557 ns
+Setup / hold, sign-off        met / met                   +0.200 / +0.031 ns
+Trunk nets without the rule   0 of 778                    28 of 809
+Trunk wires below 2x width    0                           100
+============================  ==========================  ==========================
+
+The ECO clears the antennas and the skew, but the hold buffers that it adds
+after the slew repair drive the SRAM enables of ``u_cov_re`` with 0.986 ns
+of slew. The ECO stage now repeats the slew and load repair after hold
+repair, which has not been run yet. The trunk items failed on E1 for two reasons. The
+database of R1 was made before nets into clock gates counted as trunk nets,
+so 28 of them (``skew_net_*``) have no rule, and 100 wires of rerouted
+clock nets came back at single width, for a cause not analysed yet. E1 was
+not taken further, because the fishbone run replaces its database.

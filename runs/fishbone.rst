@@ -50,3 +50,35 @@ its rule. 300 trunk nets take the rule, against 778 for the tool's tree.
 After repair on global-route parasitics, setup is +0.116 ns at the slow
 corner, and hold +0.127 ns at the slow corner and +0.079 ns at the fast
 corner.
+
+4. Routed run (R3)
+==================
+
+Detailed routing of G3 took about 70 minutes on a loaded machine and ended
+with no marker. The ECO stage found no early leaf, repaired 33 slew and 31
+load misses and added 83 hold buffers, rerouted 456 nets with no marker,
+and left no antenna violation. The sign-off run on R3 was limited to
+electrical, antenna, slack and clocks, and the clock-tree check ran in func
+mode at the three corners. Neither the whole sign-off run nor the shift
+mode of the clock-tree check was run on R3.
+
+=================================  ====================  ====================
+Figure                             R1 (tool's tree)      R3 (fishbone)
+=================================  ====================  ====================
+Setup / hold slack, sign-off       +0.399 / +0.001 ns    +0.296 / +0.023 ns
+Skew within clk_core, slow         0.667 ns              0.324 ns
+Skew, typical / fast               0.391 / 0.254 ns      0.240 / 0.187 ns
+Worst clock-pin slew, slow         0.200 ns              0.241 ns
+Trunk nets with the rule           778 of 778            300 of 301
+Trunk wires off Metal4 and Metal5  1,170                 820
+Antenna nets                       12                    0
+SRAM input slew misses, slow       29, worst 0.761 ns    18, worst 0.985 ns
+SRAM output load misses, slow      14, worst 84.7 fF     4, worst 71.1 fF
+=================================  ====================  ====================
+
+The fishbone meets the skew limit with margin. The net from the
+``clk_core`` pin to the root buffer has no trunk rule, and two of its
+wires are at single width, because the trunk rule of the global-route
+stage is given only to nets whose loads are all buffers or clock gates and
+the flow's check reads the same test. The SRAM input slew misses come from
+hold buffers that drive the SRAM data pins. Both are open.

@@ -9,8 +9,10 @@ Runs
 Every run that decided something is listed below, failed ones too. Timing is
 setup at the slow corner (1.08 V, 125 C) in func mode with the long-life
 derates and 0.26 ns uncertainty, and hold with 0.05 ns, both with ideal clocks
-until a clock tree exists. Area is the placed standard-cell area without the
-macros.
+until a clock tree exists, and from run R1 on they are the sign-off
+command's figures where a sign-off run was made. ``runs/signoff.csv`` is
+written by ``signoff run --record`` on run R1. Area is the placed
+standard-cell area without the macros.
 
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================
 Run    Commit    Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)  Record
@@ -25,4 +27,9 @@ P4     01017d5   placement   +0.414    0.0        -0.559     n/a       n/a    1.
 S2     01017d5   scan        +0.412    0.0        n/a        n/a       n/a    1.29        two_rows.rst
 C2     01017d5   clock tree  +0.157    0.0        +0.067     n/a       n/a    1.42        two_rows.rst
 G2     01017d5   global rt   +0.135    0.0        +0.059     0         n/a    1.43        two_rows.rst
+R1     d10816b   sign-off    +0.399    0.0        +0.001     0         0      1.43        first_route.rst
+E1     de3b835   routed ECO  +0.200    0.0        +0.031     0         0      n/a         first_route.rst
+C3     729b2de   clock tree  +0.398    0.0        +0.072     n/a       n/a    1.34        fishbone.rst
+G3     729b2de   global rt   +0.116    0.0        +0.079     0         n/a    1.35        fishbone.rst
+R3     de3b835   routed ECO  +0.296    0.0        +0.023     0         0      n/a         fishbone.rst
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================
