@@ -121,9 +121,14 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp
 $(BUILD)/eco/stamp: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$< flow/eco.tcl $(SETTINGS) $(SDC_FUNC) constraints/long_life.tcl)
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/final/stamp: $(BUILD)/eco/$(TOP).odb FORCE
+$(BUILD)/eco2/stamp: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$< flow/eco.tcl $(SETTINGS) $(SDC_FUNC) constraints/long_life.tcl)
+$(BUILD)/eco2/$(TOP).odb: $(BUILD)/eco2/stamp
+	$(call stage,eco2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final/stamp: $(BUILD)/eco2/$(TOP).odb FORCE
 	$(call stamp,$< flow/finish.tcl $(TIMED_STAGE))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/stamp
 	$(call stage,final,$(OPENROAD) flow/finish.tcl)
@@ -133,12 +138,13 @@ $(BUILD)/gds/stamp: $(BUILD)/final/$(TOP).odb FORCE
 $(BUILD)/final/$(TOP).gds: $(BUILD)/gds/stamp
 	$(call stage,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) --out $@ --macros $(SRAM_MASTERS))
 
-.PHONY: scan cts grt route eco final gds
+.PHONY: scan cts grt route eco eco2 final gds
 scan:  $(BUILD)/scan/$(TOP).odb
 cts:   $(BUILD)/cts/$(TOP).odb
 grt:   $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco:   $(BUILD)/eco/$(TOP).odb
+eco2:  $(BUILD)/eco2/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds:   $(BUILD)/final/$(TOP).gds
 

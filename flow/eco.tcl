@@ -3,11 +3,16 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-set stage_dir $::env(BUILD_DIR)/eco
+
+# The first round works on the routed database, the second on the first
+# round's extracted result, which catches what the estimates missed
+set eco_round $::env(ECO_ROUND)
+set input_dir $::env(BUILD_DIR)/[dict get {1 route 2 eco} $eco_round]
+set stage_dir $::env(BUILD_DIR)/[dict get {1 eco 2 eco2} $eco_round]
 file mkdir $stage_dir
 set_thread_count $threads
 
-read_db $::env(BUILD_DIR)/route/$top_module.odb
+read_db $input_dir/$top_module.odb
 
 # ----------------------------------------------------------------------------
 # Corners, constraints and the routed parasitics
@@ -31,8 +36,14 @@ set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/route/$top_module.spef
+  read_spef -corner $corner $input_dir/$top_module.spef
 }
+
+# Without this, a net that an edit changes keeps its old extracted load
+# (a driver of a moved SRAM pin kept 121 fF for 15 fF, and hold repair
+# read the pin's hold time at the wrong slew). Changed nets are estimated
+# from placement instead, and the others keep their extracted values.
+est::set_parasitics_src placement
 
 set block [ord::get_db_block]
 
@@ -241,6 +252,12 @@ global_connect
 check_placement -verbose
 
 write_db $stage_dir/$top_module.odb
+
+# Extraction for the next round, after the checkpoint because it rewrites
+# the router's patches in memory
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $stage_dir/$top_module.spef
 
 set markers 0
 if {[file exists $stage_dir/route_drc.rpt]} {

@@ -8,7 +8,7 @@ set stage_dir $::env(BUILD_DIR)/final
 file mkdir $stage_dir
 set_thread_count $threads
 
-read_db $::env(BUILD_DIR)/eco/$top_module.odb
+read_db $::env(BUILD_DIR)/eco2/$top_module.odb
 
 # ----------------------------------------------------------------------------
 # Checks and final database
