@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_run.rst  Clean-checkout sign-off runs R2 and R4
+.. release_run.rst  Clean-checkout sign-off runs and the ECO runs after them
 .. ============================================================================
 
-=============================================
-Run records R2 and R4: make signoff from a clean checkout
-=============================================
+==================================================
+Run records R2 and R4 to R7: sign-off and ECO runs
+==================================================
 
 1. Run R2
 =========
@@ -169,3 +169,72 @@ LVS, DRC and the clock tree check were not.
 Every SRAM pin now meets its slew and load limit. Four data pins on one
 net miss the 0.8 ns limit by 10 ps, and the same SRAM input still misses
 hold at the fast corner by 9 ps. Setup is +0.349 ns.
+
+7. Diagnosis of R6
+==================
+
+Both misses of R6 come from parasitics that the ECO session did not
+update. The hold path was traced in the ECO session: after the SRAM pin
+buffers went in, the driver of ``u_steer.u_macro/A_DIN[23]`` still carried
+its extracted load from before the edit (121 fF, for 15 fF after it), so
+the session read a 0.22 ns slew at the pin and a hold time of 0.237 ns,
+where the final layout has 0.04 ns and 0.385 ns. Repair saw +0.208 ns and
+left the path. The slew miss is a ``sg13g2_buf_1`` that the stage's own
+repair put on a 433 um net. It was judged with no wire load, and its
+extracted load is 122 fF, 1.6 times the estimate for its length (over a
+sample of 2,663 nets, extraction and the placement estimate agree within
+3%).
+
+8. Fix: two ECO rounds
+======================
+
+Commit ef1e3b1 makes each net that an edit changes take a placement
+estimate, while the others keep their extracted values, and runs the ECO
+stage twice. The second round (``eco2``) reads the first round's
+extracted layout and repairs what the estimates missed, then routes the
+changed nets again. In the first round hold repair now inserted 8 buffers
+(87 before); the second found one slew miss (fixed by one resize), one
+SRAM pin to buffer and 194 hold endpoints under the 0.05 ns margin
+(worst -0.029 ns on the extracted values), and rerouted 736 nets. The
+stage takes about 50 and 40 minutes for the two rounds.
+
+9. Run R7
+=========
+
+Run R7 is the ECO stage of commit ef1e3b1 on R4's routed database, then
+the finish and GDS stages, checked with the whole sign-off run and with
+the clock tree check in func mode at the slow and fast corners.
+
+.. code-block:: text
+
+   FAIL  parasitics   ... nothing fails under the pending row anmf:parasitics: remove the row
+   FAIL  electrical   ... nothing fails under the pending row anmf:electrical: remove the row
+   FAIL  slack        ... nothing fails under the pending row anmf:slack: remove the row
+   FAIL  routing      ... nothing fails under the pending row anmf:routing: remove the row
+   FAIL  lvs          ... nothing fails under the pending row anmf:lvs: remove the row
+   PASS  drc          3 of 3 items passed, 2070 s
+   OPEN  record       14 of 16 items passed, 0 s
+   SIGNOFF FAIL anmf (not signed off): 24 passed; failed: routing, lvs,
+   parasitics, slack, electrical; open: record
+
+   FAIL  trunk_layers     692 wires off Metal4/Metal5 longer than 1.0 um
+
+Every check of the tool passed its items. The five failures are only the
+pending rows that no longer had anything to cover, and the rows were
+removed. The record row stays open until ``runs/signoff.csv`` is written
+again from a fishbone run.
+
+=================================  ==============  ==============
+Figure                             R6              R7
+=================================  ==============  ==============
+Data pins over 0.8 ns              4 (0.810 ns)    0 (worst 0.737 ns)
+SRAM pins over their limits        0               0
+Setup, slow                        +0.349 ns       +0.336 ns
+Hold, fast                         -0.009 ns       +0.046 ns
+Open nets, shorts, rule markers    not run         0, 0, 0
+Skew within clk_core, slow         not run         0.417 ns
+Clock-path slew, slow              not run         0.303 ns
+Trunk wires off Metal4/5 > 1 um    not run         692
+Power, workload                    not run         37.8 mW
+IR drop, VDD / VSS                 not run         0.14% / 0.10%
+=================================  ==============  ==============

@@ -8,28 +8,23 @@ factors it, whitens 8 Doppler steering vectors and every cell under test, and
 reports each cell and bin whose normalized statistic exceeds the threshold.
 The design holds nine kit SRAM macros and one whitening lane.
 
-![Routed layout, run R3](runs/layout.png)
+![Routed layout, run R7](runs/layout.png)
 
-The block is **not signed off**. The last whole run is run R4: `make
-signoff` from a clean checkout of commit d50238f, with the fishbone clock
-tree and the routed ECO stage, to GDS and the hand-off views and through
-the project's checks and the sign-off command in both modes. In R4 setup
-(+0.296 ns) and hold (+0.023 ns) pass in both modes at every corner, and
-DRC, IR drop, power, equivalence, gate simulation, crossings, clocks,
-coverage, mutants, antennas, the scan shift of all 8 chains, the
-four-state reset simulation, the derates and the floorplan targets pass.
-It fails routing, LVS and parasitics on 81 trunk nets that the ECO
-stage's detailed route left open, the SRAM pin slew and load limits, and
-the trunk layer rule. DRC ran without the kit's extra rules (see the
-sign-off configuration); they passed on run R1.
+The block is **not signed off**. Run R7, the two-round ECO stage of commit
+ef1e3b1 on the routed database of run R4 followed by the finish and GDS
+stages, passes every check of the sign-off command in both modes: setup
+(+0.336 ns) and hold (+0.046 ns) at every corner, slew, load and fanout,
+routing, LVS, DRC, parasitics, antennas, IR drop, power, equivalence, gate
+simulation, crossings, clocks, coverage and mutants. Its clock tree check
+passes slew (0.303 ns) and skew (0.417 ns) and fails the trunk layer rule
+with 692 wires on Metal2 or Metal3 at trunk cell pins, which three
+attempts have not removed (`runs/trunk_layers.rst`). The record row is open
+until `runs/signoff.csv` is written again from a fishbone run. DRC runs
+without the kit's extra rules (see the sign-off configuration). They
+passed on run R1.
 
-The ECO stage was then changed and run again on R4's routed database
-(run R5, commit 7986258): the opens are gone, routing, parasitics, LVS and DRC pass,
-and no SRAM input misses its slew limit, but 9 SRAM outputs carry up to
-77.6 fF and one SRAM input misses hold by 14 ps at the fast corner. Run R6
-(this commit's ECO stage) meets every SRAM pin limit and setup (+0.349 ns),
-and misses hold by 9 ps at one SRAM input and the data slew limit by 10 ps
-on one net; only those two checks were run on it (`runs/release_run.rst`). RTL freeze
+The last whole `make signoff` from a clean checkout is run R4 (commit
+d50238f), recorded in `runs/release_run.rst` with runs R5 to R7. RTL freeze
 is declared at commit 01017d5 with a core of 3,855.84 x 963.90 um and a
 die of 3,916.32 x 979.02 um.
 
@@ -47,18 +42,18 @@ sign-off timing and there is no partition.
 | Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 18 of 20, 2 control survivors, see below | mutants, R1 and R4 | d50238f | closed |
 | Planned size | about 31,000 cells | 84,350 logic cells (buffers and ties aside), 8,020 scan flops | synthesis, P4 | 01017d5 | open, see below |
 | Starting utilization | 52% | 52.04% | floorplan, P4 | 01017d5 | closed |
-| Setup, every mode and corner | no negative slack | +0.296 ns (R4), +0.291 ns (R5) | sign-off | d50238f, 7986258 | closed on R4 |
-| Hold, every mode and corner | no negative slack | +0.023 ns (R4), -0.014 ns (R5) and -0.009 ns (R6) at one SRAM input, fast corner | sign-off | d50238f, 7986258, 34ef34b | closed on R4, open |
+| Setup, every mode and corner | no negative slack | +0.296 ns (R4), +0.336 ns (R7) | sign-off | d50238f, ef1e3b1 | closed |
+| Hold, every mode and corner | no negative slack | +0.023 ns (R4), -0.009 ns (R6), +0.046 ns (R7), fast corner | sign-off | d50238f, 34ef34b, ef1e3b1 | closed on R7 |
 | Long-life derates in every mode's SDC | 1.11 / 1.05 late, 0.95 early | present in func and shift | check_derates, R4 | d50238f | closed |
 | Port budgets and port clock skew | sample 3.9 ns, report 3.5 ns, ring 16 ns | sdc, constrained and clocks pass | R4 | d50238f | closed |
-| Skew within clk_core | 0.6 ns | 0.324 ns slow, 0.240 ns typical, 0.187 ns fast, in both modes (R4); 0.428 ns slow, func (R5) | check_clock_tree | d50238f, 7986258 | closed |
-| Clock-path transition | 0.4 ns at every pin, corner and mode | worst 0.241 ns, both modes (R4); 0.316 ns slow, func (R5) | check_clock_tree | d50238f, 7986258 | closed |
-| Clock trunks on Metal4 and Metal5, double width | no exception | rule and double width on all 301 trunk nets; 820 wires (R4) and 689 (R5) on Metal2 or Metal3 longer than 1 um, at trunk cell pins | check_clock_tree | d50238f, 7986258 | open |
-| Slew, load and fanout | Liberty and SDC limits | R4: 18 SRAM inputs over 0.595 ns (worst 0.985 ns), 4 SRAM outputs over 64 fF (71.1 fF); R5: 9 SRAM outputs over 64 fF (77.6 fF), 2 data pins over 0.8 ns (1.037 ns); R6: 4 data pins at 0.810 ns | electrical | d50238f, 7986258, 34ef34b | open |
-| Static IR drop | 3% per rail | passes | ir, R4 | d50238f | closed |
-| Power on the workload | reported | 37.3 mW (R4), 46.4 mW with the tool's tree (R1) | power | d50238f | figure |
-| Routing, DRC, LVS | clean | R4: DRC passes without the extra rules, routing and LVS fail on 81 open trunk nets; R5: routing, LVS and DRC pass | R4, R5 | d50238f, 7986258 | closed on R5 |
-| Antennas | none over the kit's ratio | none (R4, R5) | antenna | d50238f, 7986258 | closed |
+| Skew within clk_core | 0.6 ns | 0.324 ns slow, 0.240 ns typical, 0.187 ns fast, in both modes (R4); 0.417 ns slow, 0.357 ns fast, func (R7) | check_clock_tree | d50238f, ef1e3b1 | closed |
+| Clock-path transition | 0.4 ns at every pin, corner and mode | worst 0.241 ns, both modes (R4); 0.303 ns slow, func (R7) | check_clock_tree | d50238f, ef1e3b1 | closed |
+| Clock trunks on Metal4 and Metal5, double width | no exception | rule and double width on all 301 trunk nets; 820 (R4), 689 (R5) and 692 (R7) wires on Metal2 or Metal3 longer than 1 um, at trunk cell pins | check_clock_tree | d50238f, 7986258, ef1e3b1 | open, three attempts missed |
+| Slew, load and fanout | Liberty and SDC limits | R4: 18 SRAM inputs over 0.595 ns, 4 SRAM outputs over 64 fF; R6: 4 data pins at 0.810 ns; R7: none over (worst data pin 0.737 ns) | electrical | d50238f, 34ef34b, ef1e3b1 | closed on R7 |
+| Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS (R7) | ir | ef1e3b1 | closed |
+| Power on the workload | reported | 37.3 mW (R4), 37.8 mW (R7), 46.4 mW with the tool's tree (R1) | power | d50238f, ef1e3b1 | figure |
+| Routing, DRC, LVS | clean | R4: routing and LVS fail on 81 open trunk nets; R5 and R7: routing, LVS and DRC pass (DRC without the extra rules) | R4, R5, R7 | d50238f, 7986258, ef1e3b1 | closed on R7 |
+| Antennas | none over the kit's ratio | none (R4, R5, R7) | antenna | d50238f, 7986258, ef1e3b1 | closed |
 | Scan shift through every chain | every chain shifts | 8 of 8 chains on the final netlist | scan_shift, R4 | d50238f | closed |
 
 Two mutants survive the testbench. The whitener's norm-phase launch match
@@ -86,7 +81,7 @@ NumPy, GNU Make, and the ihp-sg13g2 kit under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, testbench, coverage and mutants through `signoff`, four-state reset simulation, the ring slice race test, flow through global placement with its checks, and the early sign-off run (about 21 minutes from an empty build) |
 | `make place` | synthesis, floorplan, macros, pins, power grid and placement into `build/anmf/` |
-| `make gds views` | scan, clock tree, routing, the routed ECO, GDS and the hand-off views (LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make gds views` | scan, clock tree, routing, the two rounds of the routed ECO, GDS and the hand-off views (LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | the whole build, the project's own checks and the sign-off run (several hours) |
 | `make bench` | the testbench alone through `signoff run --only design,bench` |
 | `make model` | the model self-test and the floating-point comparison |
