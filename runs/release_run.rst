@@ -221,8 +221,17 @@ the clock tree check in func mode at the slow and fast corners.
 
 Every check of the tool passed its items. The five failures are only the
 pending rows that no longer had anything to cover, and the rows were
-removed. The record row stays open until ``runs/signoff.csv`` is written
-again from a fishbone run.
+removed. A second sign-off run on the same build with ``--record`` wrote
+``runs/signoff.csv`` (cell area 1.359 mm2, power 37.8 mW, setup +0.336 ns,
+hold +0.046 ns) and passed every check but the record row, which was then
+removed as well.
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row anmf:record: remove the row
+           note: 14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL anmf (not signed off): 29 passed; failed: record
 
 =================================  ==============  ==============
 Figure                             R6              R7

@@ -11,7 +11,7 @@ setup at the slow corner (1.08 V, 125 C) in func mode with the long-life
 derates and 0.26 ns uncertainty, and hold with 0.05 ns, both with ideal clocks
 until a clock tree exists, and from run R1 on they are the sign-off
 command's figures where a sign-off run was made. ``runs/signoff.csv`` is
-written by ``signoff run --record`` on run R1. The DRC column counts
+written by ``signoff run --record`` on run R7. The DRC column counts
 the sign-off DRC deck's markers, not the routing check's. Area is the placed
 standard-cell area without the macros.
 

@@ -18,8 +18,9 @@ routing, LVS, DRC, parasitics, antennas, IR drop, power, equivalence, gate
 simulation, crossings, clocks, coverage and mutants. Its clock tree check
 passes slew (0.303 ns) and skew (0.417 ns) and fails the trunk layer rule
 with 692 wires on Metal2 or Metal3 at trunk cell pins, which three
-attempts have not removed (`runs/trunk_layers.rst`). The record row is open
-until `runs/signoff.csv` is written again from a fishbone run. DRC runs
+attempts have not removed (`runs/trunk_layers.rst`). `runs/signoff.csv` is
+written from R7 by `signoff run --record`, and that run passed every other
+check of the tool as well. DRC runs
 without the kit's extra rules (see the sign-off configuration). They
 passed on run R1.
 
