@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================
-Run records R2 and R4 to R7: sign-off and ECO runs
+Run records R2 and R4 to R8: sign-off and ECO runs
 ==================================================
 
 1. Run R2
@@ -247,3 +247,35 @@ Trunk wires off Metal4/5 > 1 um    not run         692
 Power, workload                    not run         37.8 mW
 IR drop, VDD / VSS                 not run         0.14% / 0.10%
 =================================  ==============  ==============
+
+10. Run R8
+==========
+
+Run R8 is ``make signoff`` in a fresh clone of commit ef1e3b1 with an
+empty build folder. While its ECO stage ran, the clone was moved forward
+to commit 5b63f8d, which changes only records, documents,
+``signoff/pending`` and ``runs/signoff.csv``, so that the sign-off step
+judged the pending list and record written from run R7. No flow input
+changed, and the content stamps rebuilt nothing. The flow took 2 h 52 min
+to GDS and the views (routing done at 1 h 28 min, the two ECO rounds 47
+and 30 min), beside other jobs, and the sign-off run 26 minutes. The routed database before the ECO stage is
+bit-identical to run R4's, and the final database to run R7's.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 291 s
+   PASS  electrical   19 of 19 items passed, 276 s
+   PASS  routing      6 of 6 items passed, 900 s
+   PASS  lvs          12 of 12 items passed, 1457 s
+   PASS  drc          3 of 3 items passed, 1563 s
+   SIGNOFF PASS anmf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   failed: check-clock-tree
+   make: *** [Makefile:230: signoff] Error 1
+
+The sign-off command passes every check in both modes at every corner.
+The project's checks pass the derates, the floorplan and scan targets,
+the four-state reset simulation, the scan shift of all 8 chains and every
+negative case. The clock tree check passes slew (worst 0.303 ns) and skew
+(0.417 ns slow, 0.376 ns typical) and fails the trunk layers with 692
+wires in every mode and corner, so ``make signoff`` fails and the block is
+not signed off. The trunk layers stay open (``runs/trunk_layers.rst``).

@@ -38,6 +38,7 @@ R5     7986258   routed ECO  +0.291    0.0        -0.014     0         0      n/
 R6     34ef34b   routed ECO  +0.349    0.0        -0.009     0         n/a    n/a         release_run.rst
 G4     35492df*  global rt   +0.129    0.0        +0.080     0         n/a    n/a         trunk_layers.rst
 R7     ef1e3b1   routed ECO  +0.336    0.0        +0.046     0         0      1.36        release_run.rst
+R8     ef1e3b1   sign-off    +0.336    0.0        +0.046     0         0      1.36        release_run.rst
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================
 
 Run G4 ran commit 35492df with a trial change to the global-route stage that

@@ -10,24 +10,24 @@ The design holds nine kit SRAM macros and one whitening lane.
 
 ![Routed layout, run R7](runs/layout.png)
 
-The block is **not signed off**. Run R7, the two-round ECO stage of commit
-ef1e3b1 on the routed database of run R4 followed by the finish and GDS
-stages, passes every check of the sign-off command in both modes: setup
-(+0.336 ns) and hold (+0.046 ns) at every corner, slew, load and fanout,
-routing, LVS, DRC, parasitics, antennas, IR drop, power, equivalence, gate
-simulation, crossings, clocks, coverage and mutants. Its clock tree check
-passes slew (0.303 ns) and skew (0.417 ns) and fails the trunk layer rule
+The block is **not signed off**. Run R8, `make signoff` from a clean
+checkout of commit ef1e3b1 (moved to 5b63f8d, records and pending list
+only, before its sign-off step), built the layout and the hand-off views,
+and the sign-off command gave SIGNOFF PASS in both modes at every corner:
+setup +0.336 ns, hold +0.046 ns, slew, load and fanout, routing, LVS, DRC,
+parasitics, antennas, IR drop, power, equivalence, gate simulation,
+crossings, clocks, coverage, mutants and the record. The project's checks
+pass the derates, floorplan and scan targets, the four-state reset
+simulation and the scan shift of all 8 chains. The clock tree check
+passes slew (0.303 ns) and skew (0.417 ns), and fails the trunk layer rule
 with 692 wires on Metal2 or Metal3 at trunk cell pins, which three
-attempts have not removed (`runs/trunk_layers.rst`). `runs/signoff.csv` is
-written from R7 by `signoff run --record`, and that run passed every other
-check of the tool as well. DRC runs
-without the kit's extra rules (see the sign-off configuration). They
-passed on run R1.
+attempts have not removed (`runs/trunk_layers.rst`). `make signoff` fails
+on that check alone. DRC runs without the kit's extra rules (see the
+sign-off configuration). They passed on run R1.
 
-The last whole `make signoff` from a clean checkout is run R4 (commit
-d50238f), recorded in `runs/release_run.rst` with runs R5 to R7. RTL freeze
-is declared at commit 01017d5 with a core of 3,855.84 x 963.90 um and a
-die of 3,916.32 x 979.02 um.
+The runs are recorded in `runs/release_run.rst`. RTL freeze is declared at
+commit 01017d5 with a core of 3,855.84 x 963.90 um and a die of 3,916.32 x
+979.02 um.
 
 ## Targets and measured results
 
@@ -37,25 +37,25 @@ sign-off timing and there is no partition.
 
 | Target | Specification | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Sustained rate | at most 128 cycles per vector | 77 cycles per vector | bench, R1 and R4 | d50238f | closed |
-| Testbench against the model | every report bit-exact | 12 of 12 runs pass, also from random starts; gate simulation passes | bench, gatesim, R1 and R4 | d50238f | closed |
+| Sustained rate | at most 128 cycles per vector | 77 cycles per vector | bench, R1, R4 and R8 | d50238f, ef1e3b1 | closed |
+| Testbench against the model | every report bit-exact | 12 of 12 runs pass, also from random starts; gate simulation passes | bench, gatesim, R1, R4 and R8 | d50238f, ef1e3b1 | closed |
 | Line and branch coverage | 90% each | 99.8% lines, 99.2% branches | coverage, R1 | d10816b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 18 of 20, 2 control survivors, see below | mutants, R1 and R4 | d50238f | closed |
+| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 18 of 20, 2 control survivors, see below | mutants, R1, R4 and R8 | d50238f, ef1e3b1 | closed |
 | Planned size | about 31,000 cells | 84,350 logic cells (buffers and ties aside), 8,020 scan flops | synthesis, P4 | 01017d5 | open, see below |
 | Starting utilization | 52% | 52.04% | floorplan, P4 | 01017d5 | closed |
-| Setup, every mode and corner | no negative slack | +0.296 ns (R4), +0.336 ns (R7) | sign-off | d50238f, ef1e3b1 | closed |
-| Hold, every mode and corner | no negative slack | +0.023 ns (R4), -0.009 ns (R6), +0.046 ns (R7), fast corner | sign-off | d50238f, 34ef34b, ef1e3b1 | closed on R7 |
-| Long-life derates in every mode's SDC | 1.11 / 1.05 late, 0.95 early | present in func and shift | check_derates, R4 | d50238f | closed |
-| Port budgets and port clock skew | sample 3.9 ns, report 3.5 ns, ring 16 ns | sdc, constrained and clocks pass | R4 | d50238f | closed |
-| Skew within clk_core | 0.6 ns | 0.324 ns slow, 0.240 ns typical, 0.187 ns fast, in both modes (R4); 0.417 ns slow, 0.357 ns fast, func (R7) | check_clock_tree | d50238f, ef1e3b1 | closed |
-| Clock-path transition | 0.4 ns at every pin, corner and mode | worst 0.241 ns, both modes (R4); 0.303 ns slow, func (R7) | check_clock_tree | d50238f, ef1e3b1 | closed |
-| Clock trunks on Metal4 and Metal5, double width | no exception | rule and double width on all 301 trunk nets; 820 (R4), 689 (R5) and 692 (R7) wires on Metal2 or Metal3 longer than 1 um, at trunk cell pins | check_clock_tree | d50238f, 7986258, ef1e3b1 | open, three attempts missed |
-| Slew, load and fanout | Liberty and SDC limits | R4: 18 SRAM inputs over 0.595 ns, 4 SRAM outputs over 64 fF; R6: 4 data pins at 0.810 ns; R7: none over (worst data pin 0.737 ns) | electrical | d50238f, 34ef34b, ef1e3b1 | closed on R7 |
-| Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS (R7) | ir | ef1e3b1 | closed |
-| Power on the workload | reported | 37.3 mW (R4), 37.8 mW (R7), 46.4 mW with the tool's tree (R1) | power | d50238f, ef1e3b1 | figure |
-| Routing, DRC, LVS | clean | R4: routing and LVS fail on 81 open trunk nets; R5 and R7: routing, LVS and DRC pass (DRC without the extra rules) | R4, R5, R7 | d50238f, 7986258, ef1e3b1 | closed on R7 |
-| Antennas | none over the kit's ratio | none (R4, R5, R7) | antenna | d50238f, 7986258, ef1e3b1 | closed |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains on the final netlist | scan_shift, R4 | d50238f | closed |
+| Setup, every mode and corner | no negative slack | +0.296 ns (R4), +0.336 ns (R7, R8) | sign-off | d50238f, ef1e3b1 | closed |
+| Hold, every mode and corner | no negative slack | +0.023 ns (R4), -0.009 ns (R6), +0.046 ns (R7, R8), fast corner | sign-off | d50238f, 34ef34b, ef1e3b1 | closed |
+| Long-life derates in every mode's SDC | 1.11 / 1.05 late, 0.95 early | present in func and shift | check_derates, R8 | ef1e3b1 | closed |
+| Port budgets and port clock skew | sample 3.9 ns, report 3.5 ns, ring 16 ns | sdc, constrained and clocks pass | R8 | ef1e3b1 | closed |
+| Skew within clk_core | 0.6 ns | 0.324 ns slow, 0.240 ns typical, 0.187 ns fast, in both modes (R4); 0.417 ns slow, 0.376 ns typical, 0.357 ns fast, in both modes (R8) | check_clock_tree | d50238f, ef1e3b1 | closed |
+| Clock-path transition | 0.4 ns at every pin, corner and mode | worst 0.241 ns, both modes (R4); 0.303 ns slow, both modes (R8) | check_clock_tree | d50238f, ef1e3b1 | closed |
+| Clock trunks on Metal4 and Metal5, double width | no exception | rule and double width on all 301 trunk nets; 820 (R4), 689 (R5) and 692 (R7, R8) wires on Metal2 or Metal3 longer than 1 um, at trunk cell pins | check_clock_tree | d50238f, 7986258, ef1e3b1 | open, three attempts missed |
+| Slew, load and fanout | Liberty and SDC limits | R4: 18 SRAM inputs over 0.595 ns, 4 SRAM outputs over 64 fF; R6: 4 data pins at 0.810 ns; R8: none over (worst data pin 0.737 ns) | electrical | d50238f, 34ef34b, ef1e3b1 | closed |
+| Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS (R7, R8) | ir | ef1e3b1 | closed |
+| Power on the workload | reported | 37.3 mW (R4), 37.8 mW (R8), 46.4 mW with the tool's tree (R1) | power | d50238f, ef1e3b1 | figure |
+| Routing, DRC, LVS | clean | R4: routing and LVS fail on 81 open trunk nets; R5, R7 and R8: routing, LVS and DRC pass (DRC without the extra rules) | R4, R5, R8 | d50238f, 7986258, ef1e3b1 | closed |
+| Antennas | none over the kit's ratio | none (R4, R5, R7, R8) | antenna | d50238f, 7986258, ef1e3b1 | closed |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains on the final netlist | scan_shift, R8 | ef1e3b1 | closed |
 
 Two mutants survive the testbench. The whitener's norm-phase launch match
 stuck at 1 cannot be reached, because a held launch in that phase always
