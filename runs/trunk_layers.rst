@@ -2,9 +2,9 @@
 .. trunk_layers.rst  Trunk wires off Metal4 and Metal5
 .. ============================================================================
 
-============================================
+=============================================
 Run record G4: trunk pins in separate columns
-============================================
+=============================================
 
 1. Problem
 ==========

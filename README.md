@@ -102,5 +102,5 @@ content of one of its inputs changes.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, integration notes and review table |
+| `doc/` | specification, interface, integration notes, timing record and review table |
 | `runs/` | run table, run records, layout picture |
