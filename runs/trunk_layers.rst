@@ -80,4 +80,15 @@ columns) have missed the target. The best figure is 689 wires on run R5,
 and it stays open in ``signoff/pending``. The fix that the diagnosis
 points to is a pre-route of the trunk pins' via stacks onto the Metal4
 tracks through the pins, held as fixed wiring while the rest is routed.
-It has not been tried.
+It has not been tried in the flow.
+
+A first probe of that direction was started and not finished. The trunk
+nets were routed alone on R4's global-route database with Metal2 and
+Metal3 obstructions over the whole core except a window at each of the
+1,627 trunk pins (the pin's centre, at most 2 um of it, plus 0.6 um all
+round; 155,258 obstruction rectangles). The router stood at 470
+violations after its first iteration and at 23 to 30 after 50, with each
+later iteration taking over 20 minutes, and it was stopped after two hours
+without a database. Its jog count was not measured. The windows are
+probably too tight for the via stacks' landing pads and spacing at some
+pins, which would have to be resolved before the idea can be judged.
