@@ -343,7 +343,8 @@ scan-shift-negative: $(VIEW_DIR)/$(TOP).lef
 # ============================================================================
 
 # Every project check runs even when an earlier one fails, and the sign-off
-# run follows them. The target fails when any of them did.
+# run follows them, then the same for the release 1.2 ECO. The target fails
+# when any of them did.
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 SIGNOFF_CHECKS := check-derates check-derates-negative check-floorplan check-floorplan-negative \
   four-state scan-shift scan-shift-negative check-clock-tree check-clock-tree-negative \
@@ -358,6 +359,7 @@ signoff: gds views
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ============================================================================
@@ -459,10 +461,162 @@ norm-launch-proof-negative:
 	@echo "the norm-phase proof rejects its fault"
 
 # ============================================================================
+# Release 1.2: bin mask ECO on the release 1.1 database
+# ============================================================================
+
+# The ECO reads the base build's final database and writes only into its
+# own folder. Its RTL, testbench and model are the project's files with the
+# patches in eco/ applied to a copy.
+ECO           := bin_mask
+ECO_BUILD     ?= $(BUILD)_$(ECO)
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCHES   := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED    := $(sort $(shell find rtl tb model tests scripts constraints -type f 2>/dev/null)) design.json
+ECO_SIGNOFF   ?= build/signoff/$(TOP)_$(ECO)
+CELL_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LAYOUT_IN := flow/eco_layout.tcl flow/trunk_wiring.tcl $(TIMED_STAGE)
+
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/$(1)
+	@echo "== eco $(1)"
+	@$(2) > $(ECO_BUILD)/$(1)/$(1).log 2>&1 || { tail -n 30 $(ECO_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(ECO_BUILD)/stamps/source: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) flow/eco_source.py)
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/source
+	$(call eco_stage,source,python3 flow/eco_source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES))
+
+# The release synthesis script on the patched RTL
+$(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/design.json FORCE
+	$(call stamp,$< $(ECO_SRC)/rtl/*.sv flow/synth.tcl $(SETTINGS))
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/stamps/synth
+	$(call eco_stage,synth,BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json $(YOSYS) -c flow/synth.tcl)
+
+$(ECO_BUILD)/stamps/patch: $(BUILD)/final/$(TOP).odb $(ECO_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$(BUILD)/final/$(TOP).odb $(ECO_BUILD)/synth/$(TOP).v flow/eco_patch.py)
+$(ECO_BUILD)/patch/$(TOP).odb: $(ECO_BUILD)/stamps/patch
+	$(call eco_stage,patch,openroad -python -exit flow/eco_patch.py --db $(BUILD)/final/$(TOP).odb \
+	  --netlist $(ECO_BUILD)/synth/$(TOP).v --liberty $(CELL_LIBERTY) --prefix eco_$(ECO)_ \
+	  --out-db $@ --report $(ECO_BUILD)/patch/patch.json)
+
+# Two rounds, as in the release: the patch placed, joined and routed on the
+# start parasitics, then repaired on its own extraction
+$(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/patch/$(TOP).odb FORCE
+	$(call stamp,$< $(ECO_BUILD)/patch/patch.json $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef \
+	  $(BUILD)/scan/chains.txt $(ECO_LAYOUT_IN))
+$(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/stamps/eco
+	$(call eco_stage,eco,ECO_ROUND=1 BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_layout.tcl)
+
+$(ECO_BUILD)/stamps/eco2: $(ECO_BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$< $(ECO_BUILD)/eco/$(TOP).spef $(ECO_LAYOUT_IN))
+$(ECO_BUILD)/eco2/$(TOP).odb: $(ECO_BUILD)/stamps/eco2
+	$(call eco_stage,eco2,ECO_ROUND=2 BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_layout.tcl)
+
+# The release's own final stage and stream-out
+$(ECO_BUILD)/stamps/final: $(ECO_BUILD)/eco2/$(TOP).odb FORCE
+	$(call stamp,$< flow/finish.tcl $(TIMED_STAGE))
+$(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/stamps/final
+	$(call eco_stage,final,BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/finish.tcl)
+
+$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/final/$(TOP).odb FORCE
+	$(call stamp,$(ECO_BUILD)/final/$(TOP).def flow/gds.py)
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/stamps/gds
+	$(call eco_stage,gds,$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final/$(TOP).def --top $(TOP) --out $@ --macros $(SRAM_MASTERS))
+
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-final eco-gds eco-views
+eco-source: $(ECO_BUILD)/design.json
+eco-synth:  $(ECO_BUILD)/synth/$(TOP).v
+eco-patch:  $(ECO_BUILD)/patch/$(TOP).odb
+eco-layout: $(ECO_BUILD)/eco2/$(TOP).odb
+eco-final:  $(ECO_BUILD)/final/$(TOP).odb
+eco-gds:    $(ECO_BUILD)/final/$(TOP).gds
+
+# The hand-off views and layout checks of the ECO are the release's own
+# targets run on the ECO folder, which must not rebuild its final stage
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final/$(TOP).odb -o $(ECO_BUILD)/final/$(TOP).gds
+
+eco-views: $(ECO_BUILD)/final/$(TOP).gds
+	$(ECO_MAKE) views
+
+# Checks on the patched sources run inside the patched copy
+ECO_SRC_ABS = $(abspath $(ECO_SRC))
+ECO_ABS     = $(abspath $(ECO_BUILD))
+
+.PHONY: eco-four-state eco-internal-checks eco-internal-checks-negative eco-norm-launch-proof eco-norm-launch-proof-negative
+eco-four-state: $(ECO_BUILD)/design.json
+	cd $(ECO_SRC) && scripts/four_state.sh $(ECO_ABS)/four_state
+
+eco-internal-checks: $(ECO_BUILD)/design.json
+	cd $(ECO_SRC) && tb/internal_checks.sh -o $(ECO_ABS)/internal_checks
+
+eco-internal-checks-negative: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_BUILD)/checks
+	@if (cd $(ECO_SRC) && tb/internal_checks.sh -o $(ECO_ABS)/internal_checks_negative -p tests/cases/cov_read_every_token.patch) \
+	  > $(ECO_BUILD)/checks/internal_checks_negative.log 2>&1; then \
+	  cat $(ECO_BUILD)/checks/internal_checks_negative.log; echo "internal checks passed the covariance read fault"; exit 1; fi
+	@grep -q "read 3 times since its last write" $(ECO_BUILD)/internal_checks_negative/*.log
+	@echo "internal checks reject the covariance read fault on the patched RTL"
+
+eco-norm-launch-proof: $(ECO_BUILD)/design.json
+	cd $(ECO_SRC) && tests/formal/norm_launch.sh -o $(ECO_ABS)/norm_launch
+
+eco-norm-launch-proof-negative: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_BUILD)/checks
+	@if (cd $(ECO_SRC) && tests/formal/norm_launch.sh -o $(ECO_ABS)/norm_launch_negative -p tests/cases/norm_launch_fault.patch) \
+	  > $(ECO_BUILD)/checks/norm_launch_negative.log 2>&1; then \
+	  cat $(ECO_BUILD)/checks/norm_launch_negative.log; echo "the norm-phase proof passed its fault"; exit 1; fi
+	@grep -q "FAIL  norm-phase launch proof" $(ECO_BUILD)/checks/norm_launch_negative.log
+	@grep -q "DONE (FAIL" $(ECO_BUILD)/norm_launch_negative/sby.log
+	@echo "the norm-phase proof rejects its fault on the patched RTL"
+
+# The floorplan and scan targets on the ECO's final database, against the
+# release floorplan
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_BUILD)/final/$(TOP).odb
+	@mkdir -p $(ECO_BUILD)/checks
+	PLACED_DB=$(ECO_BUILD)/final/$(TOP).odb FLOORPLAN_DB=$(BUILD)/floorplan/$(TOP).odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/checks/floorplan.log
+
+ECO_LAYOUT_CHECKS := scan-shift scan-shift-negative check-clock-tree check-clock-tree-negative \
+  check-views check-views-negative
+ECO_CHECKS := check-derates check-derates-negative eco-check-floorplan eco-four-state eco-internal-checks \
+  eco-internal-checks-negative eco-norm-launch-proof eco-norm-launch-proof-negative $(ECO_LAYOUT_CHECKS)
+
+# Every check runs even when an earlier one fails, then the ECO's sign-off
+.PHONY: eco-signoff eco-verify eco-full-deck
+eco-signoff: eco-views
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  case " $(ECO_LAYOUT_CHECKS) " in \
+	    *" $$check "*) $(ECO_MAKE) $$check || failed="$$failed $$check" ;; \
+	    *) $(MAKE) --no-print-directory $$check || failed="$$failed $$check" ;; \
+	  esac; \
+	done; \
+	signoff run signoff/$(TOP)_$(ECO).toml -D base=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Testbench, coverage and mutants of the patched design
+eco-verify: $(ECO_BUILD)/design.json
+	signoff run signoff/$(TOP)_$(ECO).toml -D base=$(BUILD) -D eco=$(ECO_BUILD) --only design,bench,coverage,mutants \
+	  --out $(ECO_BUILD)/signoff_verify
+
+# The kit's whole DRC deck on the ECO's GDS (hours)
+eco-full-deck: $(ECO_BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP)_$(ECO)_full_deck.toml -D base=$(BUILD) -D eco=$(ECO_BUILD) --only drc \
+	  --out build/signoff/$(TOP)_$(ECO)_full_deck
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: model cases-check verify four-state ring-race ci-flow
+# The release 1.1 RTL and testbench are frozen, so CI runs the base's lock,
+# design and bench, and coverage and mutants on the patched design only
+.PHONY: ci-verify
+ci-verify:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
+ci: model cases-check ci-verify eco-verify four-state ring-race ci-flow
 
 # ============================================================================
 # Layout picture

@@ -91,7 +91,8 @@ queued are still delivered.
 ---------------------
 
 A report is sent for every cell and bin that meets the detection rule with
-the threshold of its segment, and for no other. The fields of ``report_data``
+the threshold of its segment and whose bit in the segment's BIN_MASK is 0,
+and for no other (BIN_MASK is new in release 1.2, section 5.4). The fields of ``report_data``
 (range, bin, e1, m1, e2, m2, with bit 44 at 0) are given in the Linden-ANMF
 Detector Specification, section 2.10. Reports leave in cell order, bins in
 order within a cell, and sweep after sweep. The range field counts from 0 at
@@ -99,8 +100,9 @@ the word that carried ``sample_first``.
 
 The expected reports follow from the accepted words, the GEOMETRY in force
 while running, the LOADING and THRESHOLD captured at each segment start, and
-the steering set active when the whitener starts each segment. A segment start
-is the start of its Cholesky step.
+the steering set active when the whitener starts each segment. From release
+1.2 the BIN_MASK captured at each segment start is part of this list. A
+segment start is the start of its Cholesky step.
 
 4. Register ring
 ================
@@ -152,8 +154,8 @@ so a malformed run is never applied. With a header in cycle t, its data word
 in cycle t + 1 and an idle cycle in t + 2, the register holds its new value
 from cycle t + 3, and a read whose data word arrives in t + 4 returns it.
 
-Writes to CONTROL, THRESHOLD, LOADING, GEOMETRY, STEER_DATA and COMMIT use the
-channel to the core. Such a write frame must start at least 10 ``clk_ring``
+Writes to CONTROL, THRESHOLD, LOADING, GEOMETRY, STEER_DATA, COMMIT and
+BIN_MASK use the channel to the core. Such a write frame must start at least 10 ``clk_ring``
 cycles after a STEER_DATA write and at least 8 cycles after any other of
 these writes, and writes at these spacings are never dropped for a busy
 channel, except during the re-send after a reset (section 7.2). A write
@@ -182,6 +184,8 @@ Addr     Name             Access        Reset       Fields
 0x05     STEER_INDEX      RW            0x0         [5:0] element index, bin x 8 + element
 0x06     STEER_DATA       WO, reads 0   none        [31:16] I, [15:0] Q
 0x07     COMMIT           WO, reads 0   none        any value requests a commit
+0x08     BIN_MASK         RW            0x00        [7:0] bit n stops the reports of bin n
+                                                    (release 1.2)
 =======  ===============  ============  ==========  =============================================
 
 A STEER_DATA write stores the element STEER_INDEX in the idle steering bank
@@ -190,7 +194,8 @@ STEER_DATA write leaves STEER_INDEX unchanged. A write to STEER_INDEX does not
 use the channel and is never dropped. THRESHOLD and LOADING apply from the
 next segment start, GEOMETRY is accepted only while CONTROL.enable is 0, and a
 commit makes the loaded bank active at the next segment that the whitener
-starts, or at once while the core is not running.
+starts, or at once while the core is not running. BIN_MASK applies from the
+next segment start, like THRESHOLD (section 5.4).
 
 5.2 Status bits
 ---------------
@@ -238,6 +243,26 @@ A rejected commit clears COMMIT_PENDING and leaves the active bank and the
 record of written elements as they were. The missing elements can then be
 written and the commit repeated.
 
+5.4 BIN_MASK (release 1.2)
+--------------------------
+
+BIN_MASK stops the reports of chosen Doppler bins, for example bin 0 in sea
+clutter or a bin that holds a fixed interferer. When bit n is 1, no report
+of bin n leaves the block. The statistic of a masked bin is still computed,
+and a masked result leaves the detector like a result below threshold, so
+back-pressure, the stall rule and the sustained rate of one vector per 128
+``clk_core`` cycles are the same for any mask, all ones included.
+
+A BIN_MASK write is a channel write like a THRESHOLD write. It obeys the same
+spacing (a write frame at least 8 ``clk_ring`` cycles after a channel write
+other than STEER_DATA, and 10 after STEER_DATA), is dropped with ERROR while
+the channel is busy, and reaches the core copy within 86.3 ns. Reads return
+the ring register, which changes when the write is accepted, whether or not
+the core copy has changed yet. The core copy is captured at each segment
+start, in the same cycle as THRESHOLD, and every report of that segment uses
+the captured mask. The core copy is 0 after a core reset and is restored by
+the re-send (section 7.1).
+
 6. Shared resources and order
 =============================
 
@@ -268,6 +293,18 @@ THRESHOLD, LOADING               change and segment start                the cor
                                                                          applies, and a change arriving in the
                                                                          same cycle applies to the next segment
 THRESHOLD, LOADING               change sent near a segment boundary     which segment first sees it is free
+BIN_MASK                         change and segment start                as THRESHOLD: the core copy at the
+                                                                         Cholesky start applies to every report of
+                                                                         the segment, and a change arriving in the
+                                                                         same cycle applies to the next segment
+BIN_MASK                         change sent near a segment boundary     which segment first sees it is free
+BIN_MASK                         write while the channel is busy         dropped, ERROR, ring register and core
+                                                                         copy unchanged
+BIN_MASK                         read in the cycles of a write           the ring register as it stands when the
+                                                                         data word arrives (section 4.3)
+BIN_MASK                         write during the re-send                dropped with ERROR if the channel is
+                                                                         busy, else applied and sent, so the core
+                                                                         copy ends equal to the ring register
 Report FIFO                      results and a full FIFO                 no loss, the lane stalls, the ring fills
                                                                          and ``sample_ready`` falls
 CONTROL.enable                   enable cleared during a segment         queued reports are delivered, and whether
@@ -292,11 +329,11 @@ is given in the following table.
 =============  ===================================================  ===================================================
 Reset          During the reset                                     After its release
 =============  ===================================================  ===================================================
-core alone     ``sample_ready`` and ``report_valid`` are 0, and     The slice sends CONTROL, THRESHOLD, LOADING and
-               queued reports are lost. The ring forwards and       GEOMETRY again. STEER_VALID is 0, so the core
-               decodes as usual. By the fourth rising edge of       does not run until all 64 steering elements are
-               ``clk_ring`` after the pin falls, CONTROL.enable     written and committed and enable is set.
-               reads 0, CORE_RESET is set and COMMIT_PENDING is
+core alone     ``sample_ready`` and ``report_valid`` are 0, and     The slice sends CONTROL, THRESHOLD, LOADING,
+               queued reports are lost. The ring forwards and       GEOMETRY and BIN_MASK again, in this order.
+               decodes as usual. By the fourth rising edge of       STEER_VALID is 0, so the core does not run
+               ``clk_ring`` after the pin falls, CONTROL.enable     until all 64 steering elements are written and
+               reads 0, CORE_RESET is set and COMMIT_PENDING is     committed and enable is set.
                cleared. STEER_DATA and COMMIT writes are dropped
                with ERROR.
 ring alone     ``ring_out_valid`` is 0 and ring words are           Every register holds its reset value and STATUS
@@ -322,7 +359,10 @@ is forwarded but not decoded, while an idle cycle there lets the next frame be
 decoded. Register reads are served from the first decoded frame.
 
 After either reset the re-send occupies the channel, and a write that uses it
-before STATUS.BUSY reads 0 can be dropped with ERROR. BUSY reads 0 while the
+before STATUS.BUSY reads 0 can be dropped with ERROR. From release 1.2 the
+re-send is five transfers (CONTROL, THRESHOLD, LOADING, GEOMETRY, BIN_MASK),
+each at most 8 ``clk_ring`` cycles, so BUSY reads 1 for at most 40 cycles
+(1.6 us) of re-send, where release 1.1 sent four transfers in at most 32. BUSY reads 0 while the
 slice still sees either domain in reset, which lasts up to 5 ``clk_ring``
 cycles after a pin rises, and only then reads 1 for the re-send. The host
 must therefore wait at least 8 ``clk_ring`` cycles after the pin rises and

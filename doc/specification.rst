@@ -293,7 +293,8 @@ e2 <= 54, so each fits in 6 bits.
 2.10 Report word
 ----------------
 
-A report is sent for every detection. Reports leave in cell order and, within
+A report is sent for every detection of a bin whose bit in the segment's bin
+mask is 0 (release 1.2, section 3.4). Reports leave in cell order and, within
 a cell, in bin order. The fields of the report word are given in the following
 table.
 
@@ -369,8 +370,15 @@ carries ``sample_first`` (Linden-ANMF Interface, section 2.2).
 ---------------------------
 
 At the start of the Cholesky step of a segment the engine captures the core
-copies of the loading and the threshold. The loading is used at once and the
-threshold travels with the segment to the detector. A value that reaches the
+copies of the loading and the threshold, and from release 1.2 the bin mask.
+The loading is used at once. The threshold and the mask are written into the
+segment's bank at the end of the Cholesky step and travel with the segment
+to the detector, which selects both by the result's bank as the result
+enters its first stage. The mask bit of the result's bin moves down the
+pipeline beside it, and a result whose bit is 1 leaves the last stage
+without a push into the report FIFO, exactly as a result below threshold.
+The room flag counts every result in the pipeline either way, so the stall
+rule and the rate do not depend on the mask. A value that reaches the
 core copy in the cycle of the Cholesky start applies to the next segment.
 GEOMETRY changes only while the core is disabled.
 
@@ -566,11 +574,12 @@ else is in the ``clk_core`` domain.
 ---------------------
 
 Every register write that the core must see (CONTROL, THRESHOLD, LOADING,
-GEOMETRY, STEER_DATA, COMMIT) becomes one transfer over a request and
+GEOMETRY, STEER_DATA, COMMIT, and BIN_MASK from release 1.2) becomes one transfer over a request and
 acknowledge channel. The request is a toggle, each direction passes a
 two-flop synchronizer, and the payload is held until it is acknowledged. The
 ring register changes when the write is accepted, and the core copy
-(``cfg_enable``, ``cfg_threshold``, ``cfg_loading``, ``cfg_segments``) changes
+(``cfg_enable``, ``cfg_threshold``, ``cfg_loading``, ``cfg_segments``,
+``cfg_bin_mask``) changes
 when the transfer arrives. The core half captures the payload when it sees
 the toggle and acts on it only two cycles later, so that a ring reset in the
 meantime can discard it. A configuration write is acknowledged in the cycle
@@ -659,8 +668,9 @@ level, so a toggle that the far side reset is never taken as a request. The
 synchronizer of the far level is itself cleared by the near reset, so after
 the pin rises the near half of each channel stays held until the far level
 has passed that synchronizer again, at the fourth near clock edge or later. After either
-reset ends, the ring slice sends CONTROL, THRESHOLD, LOADING and GEOMETRY
-again to bring the core copies back to the register values.
+reset ends, the ring slice sends CONTROL, THRESHOLD, LOADING, GEOMETRY and,
+from release 1.2, BIN_MASK again, in this order, to bring the core copies
+back to the register values.
 
 While a half is held, STATUS.BUSY reads 0. The re-send starts in the cycle
 after the slice sees both domains out of reset. For a ring reset this is
@@ -669,6 +679,13 @@ reset the core's level rises within 4 ``clk_core`` edges and 8.0 ns of the
 pin, at most 42.8 ns, and after its crossing the slice sees it by the fourth
 ``clk_ring`` edge. BUSY can therefore read 0 for up to 5 ``clk_ring`` cycles
 after a reset pin rises before it reads 1 for the re-send.
+
+Each re-send transfer starts in the cycle in which the ring half sees the
+previous acknowledge at its fourth stage. With W = 0 in section 5.3 that is
+within 94.3 ns + 5 x 40 ns of the previous request, so a transfer takes at
+most 8 ``clk_ring`` cycles. The five transfers of release 1.2 keep BUSY at 1
+for at most 40 cycles (1.6 us) after it first reads 1, against 32 cycles for
+the four transfers of release 1.1.
 
 The effect of each reset is given in the following table.
 

@@ -1,0 +1,31 @@
+# ============================================================================
+# anmf_bin_mask.design.toml  Release 1.2 bin mask ECO, design and files
+# ============================================================================
+
+include = "signoff/anmf.common.toml"
+design  = "$eco/design.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+# base is the Makefile's BUILD and eco its ECO_BUILD, both passed with -D.
+# The design file and the patched sources in it are made by 'make eco-source'.
+[vars]
+base = "build/anmf"
+eco  = "build/anmf_bin_mask"
+
+[files]
+synth = "$eco/synth/anmf.v"
+odb   = "$eco/final/anmf.odb"
+gds   = "$eco/final/anmf.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.1 layout
+# ----------------------------------------------------------------------------
+# The start is the release 1.1 final database that the base build repeats
+# bit for bit. Only the ECO's own cells and the fill may differ.
+[frozen]
+start  = "$base/final/anmf.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*"]
+reason = "to be derived"
