@@ -430,12 +430,14 @@ proc restore_start_sizes {} {
     }
     if {$clash} {
       $inst swapMaster [[ord::get_db] findMaster $old_master]
+      $inst setDoNotTouch 1
       incr restored
     } else {
       incr kept
     }
   }
   puts "start cells resized by repair: $kept kept in place, $restored restored"
+  return $restored
 }
 
 proc moved_start_cells {} {
@@ -511,7 +513,17 @@ repair_timing -setup -repair_tns 0 -max_passes 3
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 repair_design -slew_margin 15 -cap_margin 15
-restore_start_sizes
+
+# A restored cell keeps its old size, so its nets are buffered instead
+if {[restore_start_sizes]} {
+  if {[catch {repair_design -slew_margin 15 -cap_margin 15} message]} {
+    puts "repair round on restored cells stopped: $message"
+  }
+  restore_start_sizes
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 
 detailed_placement -max_displacement {400 100}
 check_placement -verbose
