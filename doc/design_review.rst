@@ -362,6 +362,78 @@ table.
        and its fault run in ``make signoff`` (``norm-launch-proof``,
        ``norm-launch-proof-negative``), not in ``make ci``.
 
+1.1 Release 1.2 change
+----------------------
+
+The bin mask of release 1.2 (the Linden-ANMF Interface, section 5.4) is
+made as a functional ECO on the release 1.1 database. Its plan was read
+with only the requirements and the plan as input, and the register path
+held in every case traced. The findings concern the layout ECO and its
+sign-off. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 20 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - E1
+     - A clock gate of the patched RTL is lost. A patch that copies only
+       the registers' D cones leaves out the gate and its enable, the new
+       registers hang on a free-running leaf, and equivalence with the new
+       netlist fails. Added by hand, the gate is a clock-tree cell that the
+       frozen exceptions do not name.
+     - high
+     - ``flow/eco_patch.py`` takes clock gates as registers. The five new
+       gates (the core copy, the held mask, both bank masks and the
+       detector's mask pipeline) are copied with their enable cones, join
+       leaf buffers as sinks and are named in the frozen exceptions. The ring
+       register uses a hold-mux enable like every ring register.
+     - ``equiv`` of ``signoff/anmf_bin_mask.toml`` against the patched
+       netlist, the testbench's BIN_MASK read-back after writes of other
+       registers, and ``frozen`` ``clock_tree`` with its exceptions.
+     - See section 2.
+   * - E2
+     - The tree has no free leaf input for the new sinks, so a new leaf
+       buffer hangs on a held trunk net and is either left open or routed
+       with the normal rule.
+     - medium
+     - Free inputs are read from the database. The ungated ``clk_core``
+       leaves have 6, the pipeline gate's leaves 3 and the ``clk_ring``
+       leaves 20. With one clock gate for each group of mask registers the
+       core needs 5 and the ring 8, so no leaf buffer is added and no trunk
+       net is released. Each new gate is placed beside its leaf buffer and
+       its registers beside the gate, and the mask data nets are buffered
+       instead.
+     - ``scripts/check_clock_tree.tcl`` on the ECO layout (skew, clock slew,
+       trunk layers and width), and the routing and LVS checks of the ECO
+       sign-off run.
+     - See section 2.
+   * - E3
+     - The release database is filled, so with every start cell locked no
+       legal site is free. A query for cells that drive nothing also finds
+       fillers, diodes and ties.
+     - medium
+     - The fillers are removed before placement and placed again after
+       routing. Cells are removed only by walking back from the connections
+       that the patch replaced, and diodes and ties are never removed.
+     - ``frozen`` ``placement`` and the goals on cells moved and removed in
+       the ECO sign-off run, and its antenna check.
+     - See section 2.
+   * - E4
+     - A GDS header with the write time makes the base rebuild's hash differ
+       from the release run's on every build.
+     - low
+     - None needed. The stream-out writes no dates since release 1.1.
+     - The base rebuild's GDS hash against run R14's, recorded with the ECO
+       runs.
+     - Closed: the base of run R15, built from an empty folder, streams
+       GDS 0d80cff010f6dbf2, the hash of run R14.
+
 2. Status
 =========
 

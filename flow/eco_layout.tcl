@@ -574,6 +574,16 @@ foreach name [dict keys $rewired] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+
+  # A net that the patch made before this session, and that no step here
+  # touched, is unknown to the incremental global route until one of its
+  # pins is joined again
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
   incr rerouted
 }
 puts "$rerouted nets rerouted"

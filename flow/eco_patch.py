@@ -686,7 +686,7 @@ def resolve(net):
         return
     value = new.value(net)
     source = new.driver.get(net)
-    if source is not None and source[0] == "port":
+    if source is not None and source[0] == "port" and value not in by_value:
         reused[net] = [find_net(port_nets[source[1]]).getName()]
         return
     if value in by_value:
@@ -860,7 +860,8 @@ def fanout(name):
 def database_net(net, near):
     if net in nets:
         return nets[net]
-    candidates = reused[net][:200]
+    # A port net takes no new load, since every port meets its own buffer
+    candidates = [name for name in reused[net][:200] if not block.findNet(name).getBTerms()] or reused[net][:200]
     open_candidates = [name for name in candidates if fanout(name) < FANOUT_LIMIT] or candidates
     best = min(open_candidates, key=lambda name: math.dist(driver_point(name), near)
                + 50.0 * units * loads_added.get(name, 0))

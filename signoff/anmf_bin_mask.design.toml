@@ -2,7 +2,7 @@
 # anmf_bin_mask.design.toml  Release 1.2 bin mask ECO, design and files
 # ============================================================================
 
-include = "signoff/anmf.common.toml"
+include = ["signoff/anmf.common.toml", "signoff/anmf_bin_mask.frozen.toml"]
 design  = "$eco/design.json"
 
 # ----------------------------------------------------------------------------
@@ -19,13 +19,3 @@ synth = "$eco/synth/anmf.v"
 odb   = "$eco/final/anmf.odb"
 gds   = "$eco/final/anmf.gds"
 
-# ----------------------------------------------------------------------------
-# Frozen release 1.1 layout
-# ----------------------------------------------------------------------------
-# The start is the release 1.1 final database that the base build repeats
-# bit for bit. Only the ECO's own cells and the fill may differ.
-[frozen]
-start  = "$base/final/anmf.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "to be derived"
