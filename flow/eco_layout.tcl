@@ -462,6 +462,29 @@ proc moved_start_cells {} {
 }
 
 detailed_placement -max_displacement {400 100}
+
+# The registers of a new gate land where the rows have room, up to 80 um
+# from the gate, and the single-size gate's output slew follows the length
+# of its net (152 ps at typical for 218 um on the first ECO layout, against
+# 150). Each gate therefore moves to the centre of its registers.
+if {$eco_round == 1} {
+  foreach name [dict get $patch clock_gates_added] {
+    set gate [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [loads [[$gate findITerm GCLK] getNet]] {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count} {
+      $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+  detailed_placement -max_displacement {400 100}
+}
 check_placement -verbose
 if {[llength [moved_start_cells]]} {
   error "start cells moved: [lrange [moved_start_cells] 0 9]"
