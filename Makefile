@@ -493,12 +493,19 @@ $(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/design.json FORCE
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/stamps/synth
 	$(call eco_stage,synth,BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json $(YOSYS) -c flow/synth.tcl)
 
+# The ring slice's own registers (not its frame decoder, synchronizers or
+# core port) and the ring output word are copied whole, because their
+# decodes lie beyond the reach of the patch's random patterns
+ECO_WHOLE := 'u_ring.[!u]*' 'ring_out_data*'
+
 $(ECO_BUILD)/stamps/patch: $(BUILD)/final/$(TOP).odb $(ECO_BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$(BUILD)/final/$(TOP).odb $(ECO_BUILD)/synth/$(TOP).v flow/eco_patch.py)
+	@mkdir -p $(ECO_BUILD)/stamps
+	@echo "$(ECO_WHOLE)" > $(ECO_BUILD)/stamps/whole
+	$(call stamp,$(BUILD)/final/$(TOP).odb $(ECO_BUILD)/synth/$(TOP).v flow/eco_patch.py $(ECO_BUILD)/stamps/whole)
 $(ECO_BUILD)/patch/$(TOP).odb: $(ECO_BUILD)/stamps/patch
 	$(call eco_stage,patch,openroad -python -exit flow/eco_patch.py --db $(BUILD)/final/$(TOP).odb \
 	  --netlist $(ECO_BUILD)/synth/$(TOP).v --liberty $(CELL_LIBERTY) --prefix eco_$(ECO)_ \
-	  --out-db $@ --report $(ECO_BUILD)/patch/patch.json)
+	  --whole $(ECO_WHOLE) --out-db $@ --report $(ECO_BUILD)/patch/patch.json)
 
 # Two rounds, as in the release: the patch placed, joined and routed on the
 # start parasitics, then repaired on its own extraction

@@ -408,15 +408,18 @@ register rules are given in the Linden-ANMF Interface, sections 4 and 5.
 
 The block has full scan on 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and no chain crosses a domain. The chains of the final
-netlist of run R8 are given in the following table.
+netlists of release 1.1 (run R14) and release 1.2 (run R15), whose 47 new
+registers join chains of their own clock, are given in the following table.
 
-=========  ==========  ===============
-Chains     Clock       Flops
-=========  ==========  ===============
-0 and 1    clk_core    1,115 each
-2 to 6     clk_core    1,114 each
-7          clk_ring    220
-=========  ==========  ===============
+=========  ==========  ===============  ===============
+Chains     Clock       Release 1.1      Release 1.2
+=========  ==========  ===============  ===============
+0          clk_core    1,115            1,115
+1          clk_core    1,115            1,123
+2 to 5     clk_core    1,114 each       1,114 each
+6          clk_core    1,114            1,145
+7          clk_ring    220              228
+=========  ==========  ===============  ===============
 
 Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 25 MHz, with the shift budgets of section 3.3. ``test_mode`` opens every
@@ -442,7 +445,8 @@ previous one.
    write 0x7 to STATUS to clear the sticky bits.
 #. Write GEOMETRY with the number of segments per sweep minus 1, while
    CONTROL.enable is 0.
-#. Write LOADING and THRESHOLD.
+#. Write LOADING and THRESHOLD, and from release 1.2 BIN_MASK if any bin
+   is to be stopped (its reset value 0x00 stops none).
 #. Write 0 to STEER_INDEX, then 64 STEER_DATA words in the order bin 0
    element 0 to bin 7 element 7.
 #. Write COMMIT.
@@ -456,9 +460,13 @@ previous one.
 6.2 Changes while running
 -------------------------
 
-THRESHOLD and LOADING can be written at any time and apply from the next
-segment start. Near a segment boundary the first segment to use a new value
-is not defined. GEOMETRY can be changed only after CONTROL.enable is cleared,
+THRESHOLD, LOADING and, from release 1.2, BIN_MASK can be written at any
+time and apply from the next segment start. Near a segment boundary the
+first segment to use a new value is not defined. A BIN_MASK bit at 1 stops
+every report of that Doppler bin (for example bin 0 in sea clutter), while
+the statistic is still computed, so back-pressure and the rate do not
+change. Reads of BIN_MASK return the ring register, which the core's copy
+follows within 86.3 ns. GEOMETRY can be changed only after CONTROL.enable is cleared,
 and the stream restarts at the next ``sample_first`` once enable is set again.
 
 A new steering set is loaded into the idle bank and committed as in steps 5

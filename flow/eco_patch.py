@@ -20,9 +20,15 @@ import random
 import re
 import sys
 
+import numpy
 import odb
 
-WIDTH = 4096
+# Half of the patterns are uniform. In the other half every register or
+# port vector holds a value below 16, so that decodes of addresses and
+# states, which uniform patterns almost never hit, are exercised (a write
+# to one register address is 1 in 256 of uniform patterns).
+HALF = 4096
+WIDTH = 2 * HALF
 MASK = (1 << WIDTH) - 1
 
 parser = argparse.ArgumentParser()
@@ -34,6 +40,8 @@ parser.add_argument("--out-db", required=True)
 parser.add_argument("--report", required=True, help="JSON record of the patch")
 parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"])
 parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="outputs that scan stitching drives")
+parser.add_argument("--whole", nargs="*", default=[],
+                    help="registers whose cones are copied whole, down to registers and ports")
 args = parser.parse_args()
 
 held_inputs = {}
@@ -107,9 +115,24 @@ for name, cell in cells.items():
         compiled[(name, "next")] = compile_function(cell["state"]["next"])
 
 
+def seeded(key):
+    return random.Random(int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little"))
+
+
+small_values = {}
+
+
 def random_word(key):
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return random.Random(seed).getrandbits(WIDTH)
+    uniform = seeded(key).getrandbits(HALF)
+    vector = re.fullmatch(r"(\S+ .*)\[(\d+)\](_reg)?", key)
+    if vector is None:
+        return uniform | (seeded(key + " small").getrandbits(HALF) << HALF)
+    base, index = vector.group(1), int(vector.group(2))
+    if base not in small_values:
+        small_values[base] = numpy.array([seeded(base).randrange(16) for _ in range(HALF)], dtype=numpy.uint8)
+    bits = (small_values[base] >> index) & 1 if index < 8 else numpy.zeros(HALF, dtype=numpy.uint8)
+    small = int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
+    return uniform | (small << HALF)
 
 
 # ----------------------------------------------------------------------------
@@ -520,8 +543,26 @@ for key, value in new_points.items():
     elif start_points[key] != value:
         changed.append(key)
 
+# Random patterns almost never reach a decode of a wide register field, such
+# as a write to one ring address, so an endpoint that differs only there
+# looks unchanged and a net that differs only there looks equal. The
+# registers named by --whole are therefore replaced in any case, with their
+# cones copied whole, and sign-off's equivalence check proves the result.
+def whole_register(instance):
+    return any(fnmatch.fnmatchcase(instance, pattern) for pattern in args.whole)
+
+
+forced = set()
+for key in new_points:
+    instance, point = key
+    if instance != "port" and key in start_points and new.kind(instance) == "register" and whole_register(instance):
+        forced.add(key)
+        if key not in changed:
+            changed.append(key)
+
 print(f"endpoints: start {len(start_points)}, new {len(new_points)}, "
-      f"changed {len(changed)}, added {len(added)}, missing in new {len(removed_endpoints)}")
+      f"changed {len(changed)} ({len(forced)} copied whole), added {len(added)}, "
+      f"missing in new {len(removed_endpoints)}")
 if removed_endpoints:
     for item in removed_endpoints[:20]:
         print(f"  missing in new: {item}")
@@ -621,7 +662,7 @@ for cost, position, net, value_new, value_zero in candidates:
             if (instance, pin) in pin_values or instance == "port":
                 continue
             _, points = start.forward_pins([(instance, pin)])
-            if points and points <= changed_all:
+            if points and points <= changed_all and not points & forced:
                 movable.append((instance, pin))
     if not movable:
         continue
@@ -680,12 +721,16 @@ def tied(net):
     return None
 
 
-def resolve(net):
+def resolve(net, whole=False):
     """Database net (or candidate list) for a net of the new netlist."""
     if net in made_nets or net in reused or tied(net) is not None:
         return
     value = new.value(net)
     source = new.driver.get(net)
+    if whole and source is not None and source[0] != "port" and new.kind(source[0]) == "logic":
+        made_nets[net] = f"{args.prefix}net_{len(made_nets)}"
+        copy(source[0], whole)
+        return
     if source is not None and source[0] == "port" and value not in by_value:
         reused[net] = [find_net(port_nets[source[1]]).getName()]
         return
@@ -697,6 +742,17 @@ def resolve(net):
     instance, pin = source
     made_nets[net] = f"{args.prefix}net_{len(made_nets)}"
     copy(instance)
+
+
+def start_tied(instance, pin):
+    """Constant of a start pin that a tie cell drives, else None."""
+    net = find_inst(instance).findITerm(pin).getNet()
+    for iterm in net.getITerms() if net is not None else []:
+        if iterm.isOutputSignal():
+            function = cells.get(iterm.getInst().getMaster().getName(), {}).get("functions", {}).get(iterm.getMTerm().getName())
+            if function in ("0", "1"):
+                return 0 if function == "0" else MASK
+    return None
 
 
 def skipped(instance, pin):
@@ -711,7 +767,7 @@ def skipped(instance, pin):
     return False
 
 
-def copy(instance):
+def copy(instance, whole=False):
     if instance in copied:
         return
     master, pins = new.instances[instance]
@@ -724,7 +780,7 @@ def copy(instance):
     for pin, net in pins.items():
         if net is None or cell["pins"].get(pin) == "output" or skipped(instance, pin):
             continue
-        resolve(net)
+        resolve(net, whole)
     for pin, net in pins.items():
         if net is not None and cell["pins"].get(pin) == "output" and net not in made_nets:
             made_nets[net] = f"{args.prefix}net_{len(made_nets)}"
@@ -744,8 +800,10 @@ for instance, point in sorted(changed + added):
     else:
         pin_names = [point]
     for pin in pin_names:
+        if tied(pins[pin]) is not None and tied(pins[pin]) == start_tied(instance, pin):
+            continue
         before = len(copied)
-        resolve(pins[pin])
+        resolve(pins[pin], (instance, point) in forced)
         print(f"  endpoint {instance}/{pin}: {len(copied) - before} cells")
         patched_inputs.append((instance, pin, pins[pin]))
 
@@ -918,6 +976,18 @@ for instance, pin, net in patched_inputs:
     iterm = find_inst(instance).findITerm(pin)
     old = iterm.getNet()
     replaced.append(old.getName() if old else None)
+    value = tied(net)
+    if value is not None:
+        x, y = center(iterm)
+        tie = odb.dbInst_create(block, masters[tie_cells[value]], f"{args.prefix}tie_{ties}")
+        tie.setLocation(int(x), int(y))
+        tie.setPlacementStatus("PLACED")
+        tie_net = odb.dbNet_create(block, f"{args.prefix}tie_net_{ties}")
+        connect(tie.findITerm(tie_pins[value]), tie_net)
+        connect(iterm, tie_net)
+        added_cells.append(tie.getName())
+        ties += 1
+        continue
     connect(iterm, database_net(net, center(iterm)))
 
 # Cells of the replaced cones that now drive nothing, back to registers,
