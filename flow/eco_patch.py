@@ -38,7 +38,9 @@ parser.add_argument("--liberty", required=True)
 parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
 parser.add_argument("--out-db", required=True)
 parser.add_argument("--report", required=True, help="JSON record of the patch")
-parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"])
+# Only scan_en is held, as in sign-off's equivalence check. With test_mode
+# held too, a reset pin and its synchronized copy looked equal.
+parser.add_argument("--hold", nargs="*", default=["scan_en=0"])
 parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="outputs that scan stitching drives")
 parser.add_argument("--whole", nargs="*", default=[],
                     help="registers whose cones are copied whole, down to registers and ports")
@@ -723,17 +725,26 @@ def tied(net):
 
 def resolve(net, whole=False):
     """Database net (or candidate list) for a net of the new netlist."""
-    if net in made_nets or net in reused or tied(net) is not None:
+    if net in made_nets or (net in reused and not whole) or tied(net) is not None:
         return
     value = new.value(net)
     source = new.driver.get(net)
     if whole and source is not None and source[0] != "port" and new.kind(source[0]) == "logic":
+        reused.pop(net, None)
         made_nets[net] = f"{args.prefix}net_{len(made_nets)}"
         copy(source[0], whole)
         return
-    if source is not None and source[0] == "port" and value not in by_value:
-        reused[net] = [find_net(port_nets[source[1]]).getName()]
-        return
+    # A register, macro or port output is joined to its own net or a buffered
+    # copy of it, never to another net that merely looked equal
+    if source is not None and (source[0] == "port" or new.kind(source[0]) != "logic"):
+        if source[0] == "port":
+            start_net = find_net(port_nets[source[1]])
+        else:
+            start_inst = find_inst(source[0])
+            start_net = start_inst.findITerm(source[1]).getNet() if start_inst is not None else None
+        if start_net is not None:
+            reused[net] = buffered_copies(start_net)
+            return
     if value in by_value:
         reused[net] = by_value[value]
         return
@@ -741,7 +752,23 @@ def resolve(net, whole=False):
         sys.exit(f"net {net} has no equal in the start database and no driver to copy")
     instance, pin = source
     made_nets[net] = f"{args.prefix}net_{len(made_nets)}"
-    copy(instance)
+    copy(instance, whole_register(instance))
+
+
+def buffered_copies(db_net):
+    """A net and the nets that buffers drive from it, nearest first."""
+    found = [db_net.getName()]
+    queue = [db_net]
+    while queue and len(found) < 200:
+        current = queue.pop(0)
+        for iterm in current.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and master in cells and list(cells[master]["functions"].values()) == ["A"]:
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        found.append(output.getNet().getName())
+                        queue.append(output.getNet())
+    return found
 
 
 def start_tied(instance, pin):
@@ -787,13 +814,14 @@ def copy(instance, whole=False):
 
 
 patched_inputs = []   # (database instance, pin, new net)
-for instance, point in sorted(changed + added):
+# Whole cones first, so that no other cone takes a start net in their place
+for instance, point in sorted(changed + added, key=lambda key: (not whole_register(key[0]), key)):
     if instance == "port":
         sys.exit(f"output port {point} changed; ports are not patched")
     master, pins = new.instances[instance]
     kind = new.kind(instance)
     if (instance, point) in added:
-        copy(instance)
+        copy(instance, whole_register(instance))
         continue
     if kind == "register" and point == "next":
         pin_names = ["D"]
