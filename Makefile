@@ -608,6 +608,20 @@ eco-verify: $(ECO_BUILD)/design.json
 	signoff run signoff/$(TOP)_$(ECO).toml -D base=$(BUILD) -D eco=$(ECO_BUILD) --only design,bench,coverage,mutants \
 	  --out $(ECO_BUILD)/signoff_verify
 
+# Every fault of tests/cases/bin_mask, planted on top of the ECO's patches,
+# must fail the ECO's testbench (about three minutes a fault)
+.PHONY: eco-bench-faults
+eco-bench-faults:
+	@failed=""; \
+	for fault in tests/cases/bin_mask/*.patch; do \
+	  name=$$(basename $$fault .patch); folder=$(ECO_BUILD)/faults/$$name; \
+	  python3 flow/eco_source.py --out $$folder/src --design $$folder/design.json $(ECO_PATCHES) $$fault > /dev/null || { failed="$$failed $$name"; continue; }; \
+	  if signoff run signoff/$(TOP)_$(ECO).toml -D eco=$$folder --only design,bench --out $$folder/signoff > $$folder/bench.log 2>&1; then \
+	    echo "$$name: the testbench passed"; failed="$$failed $$name"; \
+	  else echo "$$name: $$(grep -c 'BENCH FAIL' $$folder/bench.log) runs fail"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "faults not caught:$$failed"; exit 1; fi
+
 # The kit's whole DRC deck on the ECO's GDS (hours)
 eco-full-deck: $(ECO_BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP)_$(ECO)_full_deck.toml -D base=$(BUILD) -D eco=$(ECO_BUILD) --only drc \

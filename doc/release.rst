@@ -6,7 +6,34 @@
 Linden-ANMF Release Note
 ========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds BIN_MASK at ring address 0x08 (Linden-ANMF Interface,
+section 5.4). A bit at 1 stops every report of that Doppler bin, while the
+statistic is still computed, so back-pressure and the sustained rate do
+not change. The register reaches the core over the existing channel with
+THRESHOLD's spacing, is re-sent after either reset as the fifth transfer,
+and is captured with THRESHOLD at each segment start.
+
+The change is a functional ECO on the release 1.1 database. The RTL,
+testbench and flow scripts of release 1.1 stay as they are, and the base
+build still gives its GDS bit for bit (0d80cff010f6dbf2). The RTL,
+testbench and model changes are patches in ``eco/bin_mask/``. The ECO adds
+47 registers and 5 clock gates, and the patch replaces the ring slice's
+register cones whole and one load of the detector's result valid, with 836
+cells in and 729 out before repair. No start cell moves, no leaf buffer is
+added and no clock trunk is rerouted. The method and the runs are recorded
+in ``runs/bin_mask_eco.rst``.
+
+The release run is R15, from a clean checkout with an empty build folder.
+Its base (commit 05ca2ec, the release 1.1 flow) repeated run R14's stage
+outputs and GDS. Its ECO stages, at commit 463b48d, were still running when
+this note was written, so release 1.2 is not yet signed off. The
+development run F1 found five faults of the ECO flow, listed with their
+fixes in the run record, section 3.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the flat ``anmf`` block at commit e1825cc, built by run
@@ -58,7 +85,7 @@ database of R14 is R10's, although their global-route databases differ
 repeat the routed and final databases, the GDS and the figures, and its
 global-route database may differ. The cause was not found.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the flat ``anmf`` block at commit 184aa80, built by
@@ -74,7 +101,7 @@ and Metal5, none below double width). The block is signed off at the
 long-life grade. DRC ran without the kit's extra rules, as the sign-off
 configuration sets.
 
-3. Contents
+4. Contents
 ===========
 
 The release holds the RTL with its testbench and reference model, the
@@ -91,7 +118,7 @@ Timing Record                  aged timing, transitions and clock layers
 Design Review                  faults found in the plan and their cover
 =============================  ==============================================
 
-4. Views
+5. Views
 ========
 
 ``make views`` writes the hand-off views of run R14 into
@@ -109,7 +136,7 @@ File                                                  View
 ``anmf_func.sdc``, ``anmf_shift.sdc``                 constraints of each mode
 ====================================================  ==================================================
 
-5. Known open items
+6. Known open items
 ===================
 
 The items below are known and open. None of them is a sign-off failure.

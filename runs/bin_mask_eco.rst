@@ -2,9 +2,9 @@
 .. bin_mask_eco.rst  Release 1.2 bin mask ECO runs
 .. ============================================================================
 
-=========================
+==========================
 Bin Mask ECO (Release 1.2)
-=========================
+==========================
 
 1. Change and method
 ====================
@@ -19,39 +19,46 @@ like every ring register, and 39 core registers behind 5 new clock gates
 pipeline of 7 stages).
 
 The layout change is a scripted stage on the release 1.1 final database,
-which the base build repeats bit for bit. ``flow/eco_patch.py`` synthesizes
-nothing itself. It reads the release synthesis script's netlist of the
-patched RTL and the release database, matches registers, clock gates, macro
-pins and ports by name, and simulates every net of both designs on 4,096
-random patterns from the same register and port values, with ``scan_en``
-and ``test_mode`` at 0. An endpoint whose value differs, or that the
-database lacks, is patched.
+which the base build repeats bit for bit. ``flow/eco_patch.py`` reads the
+netlist that the release synthesis script makes of the patched RTL and the
+release database, and matches registers, clock gates, macro pins and ports
+by name. Every net of both designs is simulated on 8,192 patterns from the
+same register and port values, with ``scan_en`` at 0: half uniform, half
+with every register or port vector below 16, so that address and state
+decodes are reached. An endpoint whose value differs, or that the database
+lacks, is patched.
 
-* Where, with every new register at 0, a net of the new netlist equals a
-  start net, that start net's loads that reach only changed endpoints move
-  to the new net, and the downstream start logic is kept. The masked
-  result valid of the detector replaced one load of ``valid[6]`` and so
-  fixed 88 endpoints of the report FIFO with one new gate.
-* The remaining changed endpoints (the ring slice's command word, address,
-  re-send index and read data) take a copy of their new fan-in cone, down to
-  nets that the database already has with the same value, and clock gates
-  are copied as registers.
+* The ring slice's own registers and the ring output word are replaced in
+  any case, with their whole fan-in cones copied from the new netlist down
+  to registers and ports. Their change lies behind the write decode of one
+  ring address, which random patterns reach too rarely to be trusted
+  (section 3).
+* Elsewhere, where a net of the new netlist equals a start net with every
+  new register at 0, the start net's loads that reach only changed
+  endpoints move to the new net, and the downstream start logic is kept.
+  The masked result valid replaced one load of ``valid[6]`` and so fixed
+  the 88 endpoints of the report FIFO with one new gate.
+* The remaining cones are copied down to nets that the database already
+  has with the same value. A net that a register, macro or port drives is
+  joined only to that driver's start net or a buffered copy, and clock
+  gates are copied as registers.
 * Cells of the replaced cones that then drive nothing are removed, walking
   back from the replaced connections only. Diodes, fillers and ties are
   never removed.
 
-The patch stage's own record is ``patch/patch.json``. Its lines on the
-release database are these::
+The patch stage's own lines on the release database are these::
 
-    endpoints: start 18895, new 18999, changed 135, added 104, missing in new 0
+    endpoints: start 18895, new 18999, changed 460 (372 copied whole), added 104, missing in new 0
     point of change: 1 loads of start value u_detector.valid[6] take new net _018664_, a cone of 1 cells, 88 endpoints fixed
-    points of change: 9, endpoints left to copy: 39
-    cells copied: 308, new nets: 308, reused start nets: 217
-    added 308 cells, removed 211, reconnected 39 inputs
+    points of change: 1, endpoints left to copy: 372
+    cells copied: 836, new nets: 836, reused start nets: 273
+    added 836 cells, removed 729, reconnected 370 inputs
 
-The same script run again on the patched database against the new netlist
-finds 0 of 18,999 endpoints different. That is a simulation, and the proof
-is sign-off's ``equiv`` check.
+The 836 cells are the 47 registers, the 5 clock gates and 784 logic cells.
+Sign-off's ``equiv`` check on the patched database, before any layout step,
+found no start register whose next state differs from the new netlist. The
+47 new registers differed there only because their clocks join the tree in
+the layout stage, and two multiplier registers were undecided.
 
 ``flow/eco_layout.tcl`` then works in two rounds, as the release's own
 routed ECO did. The first removes the fill, locks every start cell, joins
@@ -101,17 +108,28 @@ Chain  Clock       Release 1.1   Release 1.2
 
 Run F1 took a copy of run R14's final database (the release 1.1 layout)
 and the scripts of commit 794a007, and ran every stage by hand. Its first
-sign-off run, all checks but the decks, function and the project group,
-found four faults of the flow, each fixed before the release run.
+sign-off run, with every check but the bench, coverage, mutants, DRC and
+the project group, found these faults, each fixed before the release run.
 
+* ``equiv`` failed on 107 ring slice registers (threshold, loading,
+  geometry, the command word and others). Their next state changes only
+  behind a write decode of one ring address, which 4,096 uniform patterns
+  did not reach, so the patch had kept them. It had also joined new cones
+  to start nets that only looked equal: a register's Q and the output of
+  its own hold mux agree on every pattern without that write, and with
+  ``test_mode`` held at 0 a reset pin and its synchronized copy agreed too.
+  Gate simulation of the final netlist failed the framing run in the same
+  logic. The fixes are the small-value patterns, the whole cones of the
+  ring slice, the rule for register and port outputs, and ``test_mode`` left
+  free (commits cff0b63 and 463b48d).
 * Slew up to 1.301 ns (limit 0.8 ns) on 24 pins. Repair had upsized start
-  cells into locked neighbours, the project's script undid those resizes,
-  and the nets kept the slew that the resize was to cure. Such cells are now
-  held and their nets buffered in a second repair pass (commit 179ebdf).
+  cells into locked neighbours, the script undid those resizes, and the
+  nets kept the slew that the resize was to cure. Such cells are now held
+  and their nets buffered in a second repair pass (commit 179ebdf).
 * 65 changed nets had no wire and 215 loaded nets no parasitics. The patch
   had made those nets before the session, and the incremental global route
-  routes only nets that change inside its window. One pin of every rerouted
-  net is now joined again inside the window (commit e23b520).
+  routes only nets that change inside its window. One pin of every
+  rerouted net is now joined again inside the window (commit e23b520).
 * ``ring_in_data[7]`` met a new cell ahead of its input buffer. A port net
   is now taken only where no buffered copy exists (commit e23b520).
 * The new gate of the core copy had a clock slew of 151.79 ps at the
@@ -119,7 +137,8 @@ found four faults of the flow, each fixed before the release run.
   from it on 218 um of net. The gates now move to the centre of their
   registers after placement (commit a2aade9).
 
-F1 also showed that an ECO script must not be edited while a round runs:
-OpenROAD reads the script as it goes, and an edit during the second round
-cut its extraction line. That round's database had been written before
-the cut, and the record above comes from it.
+The other checks of that run passed: frozen (with the exceptions of its
+own patch), slack, corners, crossings, constrained, exceptions, sdc,
+placement, macros, grid, antenna and structure. F1 also showed that an ECO
+script must not be edited while a round runs. OpenROAD reads the script
+as it goes, and an edit during the second round cut its extraction line.

@@ -10,35 +10,36 @@ The design holds nine kit SRAM macros and one whitening lane.
 
 ![Routed layout of runs R10 and R14 (the same layout): standard cells shaded by density, the nine SRAM macros, and the clock trunks on Metal4 (blue) and Metal5 (red)](runs/layout.png)
 
-This is release 1.1, commit e1825cc. Run R14, `make signoff` from a clean
-checkout of that commit with an empty build folder, built the layout and
-the hand-off views and ran every project check, and `signoff run
-signoff/anmf.toml --release` on the same build gave SIGNOFF PASS in both
-modes at every corner: setup +0.351 ns, hold +0.066 ns, slew, load and fanout,
-routing, LVS, DRC, parasitics, antennas, IR drop, power, equivalence, gate
-simulation, crossings, clocks, coverage, mutants and the record. Every
-project check passed and rejected its bad input, including the clock tree
-check, which finds no trunk wire off Metal4 and Metal5 and none below
-double width in either mode at any corner. The block is therefore signed
-off at the long-life grade. The kit's whole DRC deck, extra rules included,
-found no marker on the release layout (run D1). To shorten the run, the
-project checks of `make signoff` ran as parallel targets of the same
-Makefile on the same build, and its closing sign-off run was left to the
-`--release` run (`runs/release_run.rst`, section 13).
+This is release 1.2, which adds BIN_MASK (ring address 0x08): a bit at 1
+stops every report of that Doppler bin, for sea clutter at zero Doppler or a
+fixed interferer. The change is a functional ECO on the release 1.1
+database, so the rest of the layout keeps its sign-off. The RTL, testbench
+and flow of release 1.1 are frozen and `make` still rebuilds its database
+and GDS bit for bit (GDS 0d80cff010f6dbf2, runs R14 and R15). The ECO's RTL,
+testbench and model changes are patches in `eco/bin_mask/`, and
+`flow/eco_patch.py` and `flow/eco_layout.tcl` apply the change to the
+release database as scripted stages (`runs/bin_mask_eco.rst`).
 
-Release 1.1 keeps the RTL and the layout of release 1.0 (commit 184aa80,
-run R10) and changes the hand-off. The Liberty views are now early and
-late views for each mode and corner with the long-life derates inside the
-arcs, shift mode has views of its own, and the LEF carries each pin's
-antenna figures and obstructs the whole outline. A rebuild now repeats the
-routed and final databases and the GDS bit for bit, while the global-route
-database can still differ in data that did not reach routing
-(`runs/rebuild.rst`).
-The release note, `doc/release.rst`, says what changed and lists the items
-that stay open without failing sign-off, such as the 0.2 um router patches
-at the trunk via stacks. The runs are recorded in `runs/release_run.rst`.
-RTL freeze is declared at commit 01017d5 with a core of 3,855.84 x
-963.90 um and a die of 3,916.32 x 979.02 um.
+Release 1.2 is not signed off yet. Its release run, R15, builds from a
+clean checkout with an empty build folder: the base (commit 05ca2ec) gave
+run R14's final database and GDS bit for bit, and the ECO stages of commit
+463b48d were running on it when this was written. The development run F1
+on a copy of R14's database found five faults of the ECO flow, each fixed
+before R15, among them ring slice registers that the first patch had left
+unequal to the new netlist (`runs/bin_mask_eco.rst`, section 3). On the
+patched RTL the testbench passes every run with 77 cycles per vector,
+coverage and mutants pass (the same two control survivors as release 1.1),
+13 planted faults of the new function each fail the testbench, and
+sign-off's equivalence check finds no start register of the patched
+database that differs from the new netlist.
+
+Release 1.1 (commit e1825cc, run R14) is signed off: `signoff run
+signoff/anmf.toml --release` gave SIGNOFF PASS in both modes at every
+corner, every project check passed, and the kit's whole DRC deck found no
+marker on its layout (run D1). The release note, `doc/release.rst`, says
+what changed in each release and lists the items that stay open without
+failing sign-off. RTL freeze is declared at commit 01017d5 with a core of
+3,855.84 x 963.90 um and a die of 3,916.32 x 979.02 um.
 
 ## Targets and measured results
 
@@ -108,11 +109,13 @@ ihp-sg13g2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, testbench, coverage and mutants through `signoff`, four-state reset simulation, the ring slice race test, flow through global placement with its checks, and the early sign-off run (about 21 minutes from an empty build) |
+| `make ci` | the test command: model self-test; lock, design and testbench of release 1.1 and design, testbench, coverage and mutants of the patched release 1.2 design through `signoff`; four-state reset simulation; the ring slice race test; flow through global placement with its checks; and the early sign-off run |
 | `make place` | synthesis, floorplan, macros, pins, power grid and placement into `build/anmf/` |
 | `make gds views` | scan, clock tree, global routing, the clock trunks routed alone, detailed routing round the held trunks, the two rounds of the routed ECO, GDS and the hand-off views (LEF with antenna figures, netlist, SPEF by corner, early and late Liberty by mode and corner, SDC by mode) |
-| `make signoff` | the whole build, the project's own checks (derates, floorplan, four-state, scan shift, clock tree, views, internal assertions, norm-phase proof, each with its bad input) and the sign-off run (about four hours) |
-| `signoff run signoff/anmf_full_deck.toml --only drc --out DIR` | the kit's whole DRC deck, extra rules included, on the built GDS (about two and a half hours) |
+| `make signoff` | the whole build, the project's own checks (derates, floorplan, four-state, scan shift, clock tree, views, internal assertions, norm-phase proof, each with its bad input) and the sign-off run, then the same for the release 1.2 ECO (`make eco-signoff`) |
+| `make eco-gds eco-views` | the release 1.2 ECO into `build/anmf_bin_mask/`: patched sources, their netlist, the patch on the release database, two layout rounds, final stage, GDS and views |
+| `make eco-bench-faults` | plants each fault of `tests/cases/bin_mask` in the patched design and requires the testbench to fail |
+| `signoff run signoff/anmf_full_deck.toml --only drc --out DIR` | the kit's whole DRC deck, extra rules included, on the built GDS (about two and a half hours); `make eco-full-deck` does the same for the ECO's GDS |
 | `make bench` | the testbench alone through `signoff run --only design,bench` |
 | `make model` | the model self-test and the floating-point comparison |
 
@@ -123,7 +126,8 @@ content of one of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `anmf` |
+| `rtl/` | SystemVerilog, one module per file, top `anmf` (release 1.1, frozen) |
+| `eco/bin_mask/` | the release 1.2 changes of RTL, testbench and model, as patches |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the floating-point check and the case generator |
 | `tests/cases/` | generated testbench cases and the check scripts' bad inputs |
