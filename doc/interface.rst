@@ -368,6 +368,7 @@ cycles after a pin rises, and only then reads 1 for the re-send. The host
 must therefore wait at least 8 ``clk_ring`` cycles after the pin rises and
 then read STATUS until BUSY is 0 before its first channel write. STEER_DATA
 and COMMIT writes are dropped while the slice still sees the core in reset.
-Writes to CONTROL, THRESHOLD, LOADING and GEOMETRY in that time change the
-ring registers and reach the core with the re-send. The core still does not
+Writes to CONTROL, THRESHOLD, LOADING, GEOMETRY and BIN_MASK in that time
+either change the ring registers and reach the core with the re-send, or
+are dropped with ERROR, and which of the two happens is free. The core still does not
 run after a core reset, because its steering set is no longer valid.

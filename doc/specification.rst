@@ -627,7 +627,7 @@ following table.
 Write                                W       Left side   S = 9       S = 10
 ===================================  ======  ==========  ==========  ==========
 CONTROL, THRESHOLD, LOADING,         0       94.3 ns     160 ns      200 ns
-GEOMETRY, COMMIT
+GEOMETRY, COMMIT, BIN_MASK
 STEER_DATA                           8       163.8 ns    160 ns      200 ns
 ===================================  ======  ==========  ==========  ==========
 
@@ -1031,6 +1031,31 @@ settings           THRESHOLD and LOADING changed while running, each taking
                    effect at a segment start
 framing            words ahead of the first ``sample_first``, a missing and a
                    misplaced ``sample_first``
+=================  ==============================================================
+
+From release 1.2 the testbench is the release 1.1 testbench with the patch
+in ``eco/bin_mask/``, and the model takes a bin mask for each segment. The
+BIN_MASK content of the runs is given in the following table.
+
+=================  ==============================================================
+Run (``+test=``)   BIN_MASK content (release 1.2)
+=================  ==============================================================
+workload           a second pass with every bin masked and ``report_ready`` at
+                   0: no report, no stall, the same 77 cycles per vector
+settings           84 masks written while running, every report compared with
+                   the model and none of a masked bin, each segment on one
+                   mask, the capture cycle searched on both banks and equal to
+                   THRESHOLD's, two writes dropped on a busy channel
+ring_protocol      reset value, field width, read-back after writes of every
+                   other register, aliases and ignored addresses, busy drops,
+                   a ring reset in each word, frames just after a ring reset
+reset_minimum      a mask programmed through the random resets, and each reset
+                   alone and both together at every ``clk_core`` cycle of a
+                   BIN_MASK transfer, with the first access after each reset
+core_reset,        a mask programmed through the traffic and the recovery, and
+ring_reset         a BIN_MASK write during and just after the reset
+all runs           every BUSY read within 40 ``clk_ring`` cycles of the first
+                   and 45 of the reset pin's rise
 =================  ==============================================================
 
 The model has two tests of its own. ``model/test_model.py`` checks the
