@@ -437,6 +437,19 @@ sign-off. They are given in the following table.
 2. Status
 =========
 
+The release 1.2 findings stand as follows on run R15a, the first ECO round
+of the release run. E1 is covered: ``equiv`` passes 6 of 6 items, the
+testbench reads BIN_MASK back after writes of every other register, and
+``frozen`` passes its clock-tree item with the five new gates and the 47
+new registers as the only new sinks. E2 is covered in part: no leaf buffer
+was added and no trunk net rerouted, and ``frozen`` shows the tree
+otherwise unchanged, but the clock tree check did not run on an ECO layout
+and sign-off's clock slew at the typical corner fails on one new gate
+(152.56 ps against 150). E3 is covered: ``frozen`` placement passes with
+the 729 removed cells of the patch and no other, and the antenna check
+passes. E4 is closed. The faults that keep release 1.2 from sign-off are
+recorded in ``runs/bin_mask_eco.rst``, section 4.
+
 The bench runs listed above pass on the RTL and testbench of commit dc28249,
 and the workload run measures 77 cycles per vector. ``model/test_model.py``
 passes its 22 tests and ``model/check_float.py`` passes. The project scripts

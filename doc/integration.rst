@@ -35,7 +35,11 @@ SDC       ``anmf_func.sdc``,      ``write_sdc`` of each mode's constraints, with
 ========  ======================  ================================================================  ====
 
 The views of release 1.1 come from run R14 at commit e1825cc, whose
-layout is that of release 1.0 (run R10). The aged
+layout is that of release 1.0 (run R10). Release 1.2 (BIN_MASK, section
+6) is not signed off, and its views were not written or checked, so the
+chip keeps the views of release 1.1. The register adds no port and moves
+no pin, so the LEF's pins and the chip's floorplan do not change; its
+timing arcs on the ring ports may. The aged
 timing, transition and clock-layer results that go with them are given in
 the Linden-ANMF Timing Record, Long-Life Grade.
 

@@ -26,12 +26,20 @@ cells in and 729 out before repair. No start cell moves, no leaf buffer is
 added and no clock trunk is rerouted. The method and the runs are recorded
 in ``runs/bin_mask_eco.rst``.
 
-The release run is R15, from a clean checkout with an empty build folder.
-Its base (commit 05ca2ec, the release 1.1 flow) repeated run R14's stage
-outputs and GDS. Its ECO stages, at commit 463b48d, were still running when
-this note was written, so release 1.2 is not yet signed off. The
-development run F1 found five faults of the ECO flow, listed with their
-fixes in the run record, section 3.
+The release run is R15. Its base, built from an empty build folder in a
+clean clone of commit 05ca2ec, repeated run R14's stage outputs and GDS.
+Its ECO stages ran at commit 463b48d on that base. The first ECO round,
+taken through the final stage (run R15a), passes equivalence with the new
+netlist, gate simulation, the frozen comparison with release 1.1, timing
+in every mode and corner, crossings and constraints, and fails on 97 open
+nets, on slew, on one new clock gate's slew at the typical corner, and in
+the power and drop checks. Release 1.2 is therefore not signed off, and
+release 1.1 stays the signed-off release. The faults and their next fixes
+are in ``runs/bin_mask_eco.rst``, section 4. The hand-off views of 1.2
+were not written or checked.
+
+The testbench of 1.2 runs 43 to 44 seconds under load, over the 40 seconds
+that the sign-off command asks for; the command notes it and passes.
 
 2. Release 1.1
 ==============

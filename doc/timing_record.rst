@@ -73,3 +73,18 @@ router holds that wiring while it routes the rest. The via stacks carry
 the router's minimum-area patches, up to 0.64 um long and 0.2 um wide,
 which the check does not count as wires. The trunk net count is that of
 the clock tree check at commit e06539f, run on R10's final database.
+
+4. Release 1.2
+==============
+
+Release 1.2 is not signed off, and the figures above stay the block's
+sign-off figures. On run R15a, the first round of the release 1.2 ECO
+taken through the final stage, sign-off's slack check passes all 39 items
+in both modes at every corner (the flow's own figures are setup +0.335 ns
+at slow and hold +0.025 ns at fast). Slew and load fail before the second
+round's repair (3.578 ns and 551 fF worst), and the clock slew at the
+typical corner reaches 152.56 ps on the registers of one new clock gate,
+against sign-off's 150 ps. The clock-trunk check did not run on an ECO
+layout. The ECO added no trunk net and rerouted none, and sign-off's frozen
+comparison finds the clock tree unchanged but for the 52 new sinks.
+

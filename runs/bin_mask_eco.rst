@@ -82,11 +82,14 @@ buffered by repair instead. The first round's lines are these::
 
     clk_core: 6 free leaf inputs
     clk_ring: 20 free leaf inputs
-    clock: u_detector.u_mask_gate.u_cell joins clock_leaf_net_942 and moves 1067 um to it
-    clock: u_engine.u_mask_held_gate.u_cell joins clock_leaf_net_899 and moves 651 um to it
-    clock: u_engine.u_segment_mask0_gate.u_cell joins clock_leaf_net_964 and moves 1793 um to it
-    clock: u_engine.u_segment_mask1_gate.u_cell joins clock_leaf_net_877 and moves 370 um to it
-    clock: u_ring.u_core_port.u_bin_mask_gate.u_cell joins clock_leaf_net_856 and moves 435 um to it
+    clock: u_detector.u_mask_gate.u_cell joins clock_leaf_net_942 and moves 663 um to it
+    clock: u_engine.u_mask_held_gate.u_cell joins clock_leaf_net_856 and moves 1088 um to it
+    clock: u_engine.u_segment_mask0_gate.u_cell joins clock_leaf_net_877 and moves 621 um to it
+    clock: u_engine.u_segment_mask1_gate.u_cell joins clock_leaf_net_899 and moves 771 um to it
+    clock: u_ring.u_core_port.u_bin_mask_gate.u_cell joins clock_leaf_net_964 and moves 1183 um to it
+
+These are run R15's lines. The ring registers join four ``clk_ring`` leaf
+buffers 47 to 75 um away.
 
 Each new register goes into a chain of its own clock, after the nearest
 chain register that is not a chain's end, so no chain gains a new end. The
@@ -142,3 +145,110 @@ own patch), slack, corners, crossings, constrained, exceptions, sdc,
 placement, macros, grid, antenna and structure. F1 also showed that an ECO
 script must not be edited while a round runs. OpenROAD reads the script
 as it goes, and an edit during the second round cut its extraction line.
+
+4. Release run R15
+==================
+
+Run R15 is the release run of 1.2. A clean clone of commit 05ca2ec built
+the base from an empty build folder with ``make gds views``: every stage
+output from the global route on equals run R14's, and the final GDS is
+0d80cff010f6dbf2, R14's hash (review finding E4). The clone was then
+advanced to the ECO commits and ``make eco-gds`` built the ECO on that
+base. The base stages were not built again, because their inputs' content
+did not change, so the ECO did not start from an empty build folder. The
+clone went through commits 794a007 to 463b48d while the faults of run F1
+were fixed, and each time the ECO stages started again from the patch.
+
+The first round's repair, on the start parasitics, is given by its own
+lines::
+
+    1275 nets open to repair
+    [INFO RSZ-0034] Found 601 slew violations.
+    [INFO RSZ-0039] Resized 369 instances.
+    [INFO RSZ-0038] Inserted 1665 buffers in 492 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    start cells resized by repair: 114 kept in place, 42 restored
+    start cells resized by repair: 120 kept in place, 1 restored
+    3149 nets rerouted
+
+The repair is large because the copied ring slice cones and the mask
+registers, which moved with their gates, have long nets. The first round
+added 1,833 cells to the patch's 836, and routed with 0 markers after
+three antenna passes.
+
+The second round, on the first round's extraction, found 93 slew
+violations, inserted 112 buffers and rerouted 297 nets.
+
+To see the sign-off picture before the second round ended, the first
+round's database was taken through the release's final stage and judged
+in a scratch folder (run R15a, ``--only logic,timing,layout,lvs,gatesim,
+goals``). Its results are given in the following table.
+
+============  ======  ===============================================================
+Check         Result  Figure or first failure
+============  ======  ===============================================================
+equiv         PASS    6 of 6: every register, clock, reset and output of the new netlist
+rtl           PASS    6 of 6
+gatesim       PASS    24 of 24: every bench run on the final netlist from 4 start states
+frozen        PASS    7 of 7: ports, pins, pin order, outline, placement, clock tree
+slack         PASS    39 of 39 (setup +0.335 ns slow, hold +0.025 ns fast, flow figures)
+structure,    PASS    each check's items all pass
+crossings,
+constrained,
+exceptions,
+sdc, corners,
+macros, grid,
+placement,
+antenna
+routing       FAIL    97 of 102,063 signal nets open, all of them nets that the patch
+                      made (``eco_bin_mask_net_395`` and 96 more)
+parasitics    FAIL    231 of 101,934 loaded nets without parasitics, the same opens
+electrical    FAIL    slew up to 3.578 ns at ``eco_bin_mask_cell_5/A`` (0.8), load
+                      551 fF at ``input34/X`` (300), before the second round's repair
+clocks        FAIL    clock slew 152.56 ps at ``u_engine.mask_held[7]_reg/CLK`` at the
+                      typical corner (150)
+power, ir     ERROR   the parasitics do not fit the layout (``net
+                      u_ring.bin_mask\[1\]_reg not found``)
+============  ======  ===============================================================
+
+Four faults of the ECO flow remain, and release 1.2 is not signed off.
+
+* The 97 open nets have no guides after the incremental global route,
+  although each was in the reroute list and had its pins joined again
+  inside the window. They are ordinary two-pin to few-pin nets between new
+  cells, 12 to 766 um long. A probe on R15's first-round database showed
+  that joining every pin again does not give them guides either. The next
+  step is to give such nets guides of their own (their pins' bounding box
+  on Metal2 to Metal5) before the detailed route, or to route them in a
+  second global route.
+* The new registers and gates were created with plain brackets in their
+  names, where the database holds the release's names with escaped
+  brackets (``cfg_loading\[0\]_reg``). The netlist and the SPEF then name
+  them differently, which stops the power and drop checks. The patch must
+  create them with the database's escapes.
+* The gate of the held mask drives 8 registers that legalization spread
+  over the rows beside its leaf buffer, and its output slew is 152.56 ps at
+  the typical corner. Moving the gate to their centre was not enough. A
+  clock buffer after each new gate, or a leaf buffer on a released rib
+  (review finding E2), would cure it.
+* The whole cones of the ring slice were placed where their connections
+  pulled them, up to 2.7 mm of net from a port buffer, and the first round
+  needed 1,665 repair buffers. The second round's repair was still running
+  at the time of this record.
+
+The release run's own ``signoff run signoff/anmf_bin_mask.toml
+--release`` was to start on the second round's layout when this record
+was written, and its result is not part of it. It cannot pass, because
+the open nets stay.
+
+5. Whole-deck DRC
+=================
+
+Run D2 is the kit's whole DRC deck, extra rules included
+(``signoff/anmf_bin_mask_full_deck.toml``, ``--only drc``), on the first
+GDS of run F1 (hash c5786056f335137f), which has the first patch and 63
+open nets. It passed (3 of 3 items, 9,116 s). It did not run on a GDS of
+R15, whose layout differs from F1's in the ring slice and in every repair
+cell.
+

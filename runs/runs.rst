@@ -47,6 +47,8 @@ R12    ab4ce6e   global rt   +0.116    0.0        +0.079     0         n/a    n/
 R13    1d8c572   clock tree  +0.398    0.0        +0.072     n/a       n/a    n/a         rebuild.rst
 R14    e1825cc   sign-off    +0.351    0.0        +0.066     0         0      1.36        release_run.rst
 F1     794a007*  func. ECO   +0.345    0.0        +0.025     n/a       n/a    n/a         bin_mask_eco.rst
+D2     794a007*  DRC, deck   n/a       n/a        n/a        n/a       0      n/a         bin_mask_eco.rst
+R15a   463b48d   func. ECO   +0.335    0.0        +0.025     97 open   n/a    n/a         bin_mask_eco.rst
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================
 
 Run D1 is the sign-off command's DRC with the kit's whole deck, extra
@@ -54,7 +56,11 @@ rules included, on R10's GDS. Run F1 is the development run of the
 release 1.2 bin mask ECO on a copy of R14's final database, with the
 scripts of commit 794a007 run stage by stage. Its figures are the flow's
 own after the second ECO round, and the faults that its sign-off run found
-are listed in its record, each with the commit that fixed it. Run R11 ran the clock tree stage onwards of
+are listed in its record, each with the commit that fixed it. Run D2 is
+the whole DRC deck on F1's first GDS. Run R15a is the first ECO round of
+the release 1.2 run R15 (base from an empty build folder at 05ca2ec, ECO
+at 463b48d), taken through the final stage and a partial sign-off run;
+its overflow column gives the open nets that the router left. Run R11 ran the clock tree stage onwards of
 commit 65e60b0 on R10's scan database, and its figures are the flow's own. Runs
 R12 and R13 were release attempts of 1.1 that were stopped, R12 to take the
 dates out of the GDS and SPEF and R13 when its clock tree database showed

@@ -20,18 +20,23 @@ testbench and model changes are patches in `eco/bin_mask/`, and
 `flow/eco_patch.py` and `flow/eco_layout.tcl` apply the change to the
 release database as scripted stages (`runs/bin_mask_eco.rst`).
 
-Release 1.2 is not signed off yet. Its release run, R15, builds from a
-clean checkout with an empty build folder: the base (commit 05ca2ec) gave
-run R14's final database and GDS bit for bit, and the ECO stages of commit
-463b48d were running on it when this was written. The development run F1
-on a copy of R14's database found five faults of the ECO flow, each fixed
-before R15, among them ring slice registers that the first patch had left
-unequal to the new netlist (`runs/bin_mask_eco.rst`, section 3). On the
-patched RTL the testbench passes every run with 77 cycles per vector,
-coverage and mutants pass (the same two control survivors as release 1.1),
-13 planted faults of the new function each fail the testbench, and
-sign-off's equivalence check finds no start register of the patched
-database that differs from the new netlist.
+Release 1.2 is not signed off. Its release run, R15, built the base from an
+empty build folder in a clean clone (commit 05ca2ec), which repeated run
+R14's stage outputs and GDS, and then the ECO stages of commit 463b48d on
+that base. The first ECO round, judged through the final stage (run R15a),
+passes equivalence with the new netlist, gate simulation of every bench
+run, the frozen comparison with the release 1.1 database (no start cell
+moved, 729 removed as the patch lists, 52 new clock sinks), setup and hold
+in every mode and corner, crossings, constraints and placement. It fails on
+97 nets that the patch made and the incremental router left unrouted, on
+slew before the second round's repair, on one new clock gate's slew at the
+typical corner (152.56 ps against 150), and the power and drop checks stop
+on new cell names without the database's escapes. These four faults and
+their next fixes are in `runs/bin_mask_eco.rst`, section 4. On the patched
+RTL the testbench passes every run with 77 cycles per vector, coverage and
+mutants pass (the same two control survivors as release 1.1), and 13
+planted faults of the new function each fail the testbench. The kit's whole
+DRC deck passed on an earlier ECO layout (run D2), not on R15's.
 
 Release 1.1 (commit e1825cc, run R14) is signed off: `signoff run
 signoff/anmf.toml --release` gave SIGNOFF PASS in both modes at every
@@ -73,6 +78,25 @@ sign-off timing and there is no partition.
 | Scan shift through every chain | every chain shifts | 8 of 8 chains on the final netlist | scan_shift, R14 | e1825cc | closed |
 | Hand-off views | early and late arcs with the derates, true to the flat timing; antenna figures and full obstruction in the LEF | 12 Liberty views (2 modes, 3 corners, early and late); setup and hold within 0.0 ps and clock-to-output within 2.3 ps of the derated flat timing; antenna figures on all 189 signal pins; whole outline obstructed; LEF, SPEF and SDC checks pass | check_views, R14 | e1825cc | closed |
 | Rebuild repeats the layout | a clean rebuild gives the released database | routed, ECO and final databases and GDS equal R10's; the global-route database differs | R14, `runs/rebuild.rst` | e1825cc | closed, global-route database open |
+
+The release 1.2 ECO layout is measured against the same targets and the
+ECO's own goals in the following table. Its figures come from run R15a,
+the first ECO round of the release run taken through the final stage.
+
+| Target | Specification | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Testbench of the patched design | every report bit-exact, no report of a masked bin | 12 of 12 runs pass (16 of 16 items), 77 cycles per vector, also with every bin masked | bench, CI | c28965c | closed |
+| Coverage and mutants, patched design | 90% lines and branches; 85% and 70% of mutants | 99.79% lines, 99.24% branches; 30 of 30 and 18 of 20 | coverage, mutants, CI | c28965c | closed |
+| Faults of the new function | each fails the testbench | 13 of 13 fail it | faults, `tests/cases/bin_mask` | 658499be (patch) | closed |
+| Equivalence with the patched netlist | every point proved | 6 of 6 items | equiv, R15a | 463b48d | closed |
+| Frozen release 1.1 layout | no start cell moved; only the listed cells removed and sinks added | 7 of 7 items; 729 removed, 52 sinks | frozen, R15a | 463b48d | closed |
+| Setup and hold, every mode and corner | no negative slack | 39 of 39 items pass | slack, R15a | 463b48d | closed on round 1 |
+| Routing | no open | 97 of 102,063 nets open | routing, R15a | 463b48d | open |
+| Slew and load | Liberty and SDC limits | 3.578 ns and 551 fF worst before round 2 | electrical, R15a | 463b48d | open |
+| Clock slew at the registers | 150 ps at typical | 152.56 ps at `u_engine.mask_held[7]_reg` | clocks, R15a | 463b48d | open |
+| Power and IR drop | reported, 3% | the check stopped on the new cells' names | power, ir, R15a | 463b48d | open |
+| Whole DRC deck | no marker | pass on F1's first ECO layout, not run on R15 | drc, D2 | 794a007 | open |
+| Base rebuild | release 1.1 GDS bit for bit | 0d80cff010f6dbf2, equal to R14 | R15 base | 05ca2ec | closed |
 
 Two mutants survive the testbench. In a sign-off run of design, bench,
 coverage and mutants on the RTL of commit 970867b, 30 of 30 and 18 of 20
