@@ -173,7 +173,12 @@ lines::
     3149 nets rerouted
 
 The repair is large because the copied ring slice cones and the mask
-registers, which moved with their gates, have long nets. The first round
+registers, which moved with their gates, have long nets. The new cells of
+R15's first round are shown in ``runs/bin_mask_eco.png`` (made by
+``flow/eco_picture.py``): the patch's 836 cells in red and the 1,833 repair
+cells and diodes in blue, over the start cells in grey and the macros in
+dark grey. Most lie along the middle band west of the centre, where the
+ring slice's logic sits. The first round
 added 1,833 cells to the patch's 836, and routed with 0 markers after
 three antenna passes.
 
