@@ -13,7 +13,7 @@ args = parser.parse_args()
 
 record = json.load(open(args.record))
 removed = sorted(name.replace("\\", "") for name in record["cells_removed"])
-sinks = sorted(record["registers_added"] + record["clock_gates_added"])
+sinks = sorted(name.replace("\\", "") for name in record["registers_added"] + record["clock_gates_added"])
 
 
 def toml_list(names):

@@ -782,6 +782,11 @@ def start_tied(instance, pin):
     return None
 
 
+def escaped(name):
+    """A register's name as the database holds it, with its brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def skipped(instance, pin):
     """Scan pins, and clock pins on a clock port, which later steps join."""
     kind = new.kind(instance)
@@ -800,7 +805,7 @@ def copy(instance, whole=False):
     master, pins = new.instances[instance]
     kind = new.kind(instance)
     if kind in ("register", "clock_gate", "latch"):
-        copied[instance] = instance
+        copied[instance] = escaped(instance)
     else:
         copied[instance] = f"{args.prefix}cell_{len(copied)}"
     cell = cells[master]
@@ -1063,8 +1068,8 @@ odb.write_db(database, args.out_db)
 record = {
     "endpoints_changed": sorted(f"{inst}/{pin}" for inst, pin in changed),
     "endpoints_added": sorted(f"{inst}/{pin}" for inst, pin in added),
-    "registers_added": sorted(inst for inst in copied if new.kind(inst) == "register"),
-    "clock_gates_added": sorted(inst for inst in copied if new.kind(inst) == "clock_gate"),
+    "registers_added": sorted(copied[inst] for inst in copied if new.kind(inst) == "register"),
+    "clock_gates_added": sorted(copied[inst] for inst in copied if new.kind(inst) == "clock_gate"),
     "cells_added": sorted(added_cells),
     "cells_removed": sorted(removed_cells),
     "inputs_reconnected": sorted(f"{inst}/{pin}" for inst, pin, net in patched_inputs),
@@ -1074,11 +1079,13 @@ record = {
     "start_nets_reused": len(reused),
     "clock_sources": {},
 }
-for instance in record["registers_added"] + record["clock_gates_added"]:
+for instance in copied:
+    if new.kind(instance) not in ("register", "clock_gate"):
+        continue
     master, pins = new.instances[instance]
-    net = pins.get("CLK")
-    source = new.driver.get(net)
-    record["clock_sources"][instance] = source[1] if source and source[0] == "port" else source[0] if source else None
+    source = new.driver.get(pins.get("CLK"))
+    clock = source[1] if source and source[0] == "port" else copied.get(source[0], source[0]) if source else None
+    record["clock_sources"][copied[instance]] = clock
 json.dump(record, open(args.report, "w"), indent=1)
 print(f"added {len(added_cells)} cells, removed {len(removed_cells)}, "
       f"reconnected {len(patched_inputs)} inputs")

@@ -230,8 +230,10 @@ Four faults of the ECO flow remain, and release 1.2 is not signed off.
 * The new registers and gates were created with plain brackets in their
   names, where the database holds the release's names with escaped
   brackets (``cfg_loading\[0\]_reg``). The netlist and the SPEF then name
-  them differently, which stops the power and drop checks. The patch must
-  create them with the database's escapes.
+  them differently, which stops the power and drop checks. The patch now
+  creates them with the database's escapes (commit after R15), and the
+  layout script finds them by those names, which a probe on the patched
+  database confirmed for all 47. No layout has been built with it yet.
 * The gate of the held mask drives 8 registers that legalization spread
   over the rows beside its leaf buffer, and its output slew is 152.56 ps at
   the typical corner. Moving the gate to their centre was not enough. A
