@@ -622,6 +622,42 @@ close $stream
 
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
+# Some nets that the patch made get no guides from the incremental global
+# route, even with their pins joined again in its window, and the detailed
+# router then leaves them open (97 on run R15a). Each gets guides of its
+# own, its pins' bounding box and 5 um round it on every signal layer.
+set tech [ord::get_db_tech]
+set die  [$block getDieArea]
+set margin [expr {5 * $dbu}]
+set guided 0
+foreach name [dict keys $rewired] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+      || [llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set x_min {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x_min eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    }
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+  }
+  set rect [odb::Rect]
+  $rect init [expr {max([$die xMin], $x_min - $margin)}] [expr {max([$die yMin], $y_min - $margin)}] \
+    [expr {min([$die xMax], $x_max + $margin)}] [expr {min([$die yMax], $y_max + $margin)}]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set tech_layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $tech_layer $tech_layer $rect 0
+  }
+  incr guided
+}
+puts "$guided nets given guides of their own"
+
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas and fill
 # ----------------------------------------------------------------------------

@@ -223,15 +223,17 @@ Four faults of the ECO flow remain, and release 1.2 is not signed off.
   although each was in the reroute list and had its pins joined again
   inside the window. They are ordinary two-pin to few-pin nets between new
   cells, 12 to 766 um long. A probe on R15's first-round database showed
-  that joining every pin again does not give them guides either. The next
-  step is to give such nets guides of their own (their pins' bounding box
-  on Metal2 to Metal5) before the detailed route, or to route them in a
-  second global route.
+  that joining every pin again does not give them guides either. Guides of
+  their own, their pins' bounding box and 5 um round it on Metal1 to
+  Metal5, were then written into a copy of R15's first-round database, and
+  a detailed route with the trunks held routed all 97 with 0 markers. The
+  layout script now writes such guides after the global route (commit
+  after 292b8aa); it has not run in a whole ECO yet.
 * The new registers and gates were created with plain brackets in their
   names, where the database holds the release's names with escaped
   brackets (``cfg_loading\[0\]_reg``). The netlist and the SPEF then name
   them differently, which stops the power and drop checks. The patch now
-  creates them with the database's escapes (commit after R15), and the
+  creates them with the database's escapes (commit 292b8aa), and the
   layout script finds them by those names, which a probe on the patched
   database confirmed for all 47. No layout has been built with it yet.
 * The gate of the held mask drives 8 registers that legalization spread
