@@ -183,7 +183,13 @@ added 1,833 cells to the patch's 836, and routed with 0 markers after
 three antenna passes.
 
 The second round, on the first round's extraction, found 93 slew
-violations, inserted 112 buffers and rerouted 297 nets.
+violations, inserted 112 buffers, added 128 cells in all and rerouted 297
+nets with 0 markers. The release's final stage and stream-out followed
+(GDS 95d3d9b3ccf98e00). The flow's own figures on that final database are
+setup +0.329 ns at slow and hold +0.024 ns at fast, with data slew still
+up to 1.00 ns at ``eco_bin_mask_cell_448/A1`` (0.8). The 97 nets of the
+first round stay open, since the second round reroutes only its own
+changes.
 
 To see the sign-off picture before the second round ended, the first
 round's database was taken through the release's final stage and judged
@@ -228,7 +234,7 @@ Four faults of the ECO flow remain, and release 1.2 is not signed off.
   Metal5, were then written into a copy of R15's first-round database, and
   a detailed route with the trunks held routed all 97 with 0 markers. The
   layout script now writes such guides after the global route (commit
-  after 292b8aa); it has not run in a whole ECO yet.
+  eb22e89), which has not run in a whole ECO yet.
 * The new registers and gates were created with plain brackets in their
   names, where the database holds the release's names with escaped
   brackets (``cfg_loading\[0\]_reg``). The netlist and the SPEF then name
@@ -246,10 +252,13 @@ Four faults of the ECO flow remain, and release 1.2 is not signed off.
   needed 1,665 repair buffers. The second round's repair was still running
   at the time of this record.
 
-The release run's own ``signoff run signoff/anmf_bin_mask.toml
---release`` was to start on the second round's layout when this record
-was written, and its result is not part of it. It cannot pass, because
-the open nets stay.
+The release run's ``signoff run signoff/anmf_bin_mask.toml --release``
+was not made, since it cannot pass while the open nets stay. After the
+final stage, a script that was meant to judge the layout advanced the
+clone to commit 292b8aa and started the ECO stages again, and it was
+stopped in the first round. R15's final database and GDS were written
+before that and were not touched, but the clone's patch stage output is
+now 292b8aa's.
 
 5. Whole-deck DRC
 =================

@@ -49,6 +49,7 @@ R14    e1825cc   sign-off    +0.351    0.0        +0.066     0         0      1.
 F1     794a007*  func. ECO   +0.345    0.0        +0.025     n/a       n/a    n/a         bin_mask_eco.rst
 D2     794a007*  DRC, deck   n/a       n/a        n/a        n/a       0      n/a         bin_mask_eco.rst
 R15a   463b48d   func. ECO   +0.335    0.0        +0.025     97 open   n/a    n/a         bin_mask_eco.rst
+R15    463b48d   func. ECO   +0.329    0.0        +0.024     97 open   n/a    n/a         bin_mask_eco.rst
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================
 
 Run D1 is the sign-off command's DRC with the kit's whole deck, extra
@@ -60,7 +61,8 @@ are listed in its record, each with the commit that fixed it. Run D2 is
 the whole DRC deck on F1's first GDS. Run R15a is the first ECO round of
 the release 1.2 run R15 (base from an empty build folder at 05ca2ec, ECO
 at 463b48d), taken through the final stage and a partial sign-off run;
-its overflow column gives the open nets that the router left. Run R11 ran the clock tree stage onwards of
+its overflow column gives the open nets that the router left. Row R15
+gives the flow's own figures after R15's second ECO round. Run R11 ran the clock tree stage onwards of
 commit 65e60b0 on R10's scan database, and its figures are the flow's own. Runs
 R12 and R13 were release attempts of 1.1 that were stopped, R12 to take the
 dates out of the GDS and SPEF and R13 when its clock tree database showed

@@ -31,8 +31,11 @@ in every mode and corner, crossings, constraints and placement. It fails on
 97 nets that the patch made and the incremental router left unrouted, on
 slew before the second round's repair, on one new clock gate's slew at the
 typical corner (152.56 ps against 150), and the power and drop checks stop
-on new cell names without the database's escapes. These four faults and
-their next fixes are in `runs/bin_mask_eco.rst`, section 4. On the patched
+on new cell names without the database's escapes. The second round
+(GDS 95d3d9b3ccf98e00) left the open nets and slew up to 1.00 ns. These
+four faults are in `runs/bin_mask_eco.rst`, section 4. Commits 292b8aa and
+eb22e89 fix the names and the open nets (the latter routed all 97 on a copy
+of R15's database), but no whole ECO has been built with them. On the patched
 RTL the testbench passes every run with 77 cycles per vector, coverage and
 mutants pass (the same two control survivors as release 1.1), and 13
 planted faults of the new function each fail the testbench. The kit's whole
