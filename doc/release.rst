@@ -33,10 +33,10 @@ taken through the final stage (run R15a), passes equivalence with the new
 netlist, gate simulation, the frozen comparison with release 1.1, timing
 in every mode and corner, crossings and constraints, and fails on 97 open
 nets, on slew, on one new clock gate's slew at the typical corner, and in
-the power and drop checks. Release 1.2 is therefore not signed off, and
-release 1.1 stays the signed-off release. The faults and their next fixes
-are in ``runs/bin_mask_eco.rst``, section 4. The hand-off views of 1.2
-were not written or checked.
+the power and drop checks. The second round kept the open nets. Release
+1.2 is therefore not signed off, and release 1.1 stays the signed-off
+release. The faults and their next fixes are in ``runs/bin_mask_eco.rst``,
+section 4. The hand-off views of 1.2 were not written or checked.
 
 The testbench of 1.2 runs 43 to 44 seconds under load, over the 40 seconds
 that the sign-off command asks for; the command notes it and passes.
