@@ -252,8 +252,19 @@ Four faults of the ECO flow remain, and release 1.2 is not signed off.
   needed 1,665 repair buffers. The second round's repair was still running
   at the time of this record.
 
-The release run's ``signoff run signoff/anmf_bin_mask.toml --release``
-was not made, since it cannot pass while the open nets stay. After the
+A sign-off run of routing, electrical and clocks on R15's final database
+(commit 292b8aa's configuration, with the pending list) gave these lines::
+
+    OPEN  electrical   17 of 19 items passed, 234 s
+            fail slew/func/slow_1p08V_125C: 36 pins over; worst eco_bin_mask_cell_448/A1 0.9932 ns (at most 0.8)
+    OPEN  clocks       14 of 16 items passed, 423 s
+            fail slew/func/typ_1p20V_25C: 152.38 ps (at most 150), u_engine.mask_held[7]_reg/CLK; 8 of 8067 pins over
+    OPEN  routing      5 of 6 items passed, 479 s
+            fail opens: 97 of 102175 signal nets open
+
+The second round cured the loads and most of the slew, and the open nets,
+the remaining slew and the gate's clock slew stay. The release run's
+``signoff run signoff/anmf_bin_mask.toml --release`` was not made, since it cannot pass while the open nets stay. After the
 final stage, a script that was meant to judge the layout advanced the
 clone to commit 292b8aa and started the ECO stages again, and it was
 stopped in the first round. R15's final database and GDS were written
