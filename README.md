@@ -94,9 +94,9 @@ the first ECO round of the release run taken through the final stage.
 | Equivalence with the patched netlist | every point proved | 6 of 6 items | equiv, R15a | 463b48d | closed |
 | Frozen release 1.1 layout | no start cell moved; only the listed cells removed and sinks added | 7 of 7 items; 729 removed, 52 sinks | frozen, R15a | 463b48d | closed |
 | Setup and hold, every mode and corner | no negative slack | 39 of 39 items pass | slack, R15a | 463b48d | closed on round 1 |
-| Routing | no open | 97 of 102,063 nets open | routing, R15a | 463b48d | open |
-| Slew and load | Liberty and SDC limits | 3.578 ns and 551 fF worst before round 2 | electrical, R15a | 463b48d | open |
-| Clock slew at the registers | 150 ps at typical | 152.56 ps at `u_engine.mask_held[7]_reg` | clocks, R15a | 463b48d | open |
+| Routing | no open | 97 of 102,175 nets open after round 2 | routing, R15 | 463b48d | open (fix eb22e89 routed them on a copy) |
+| Slew and load | Liberty and SDC limits | 0.993 ns slew on 36 pins after round 2 (3.578 ns and 551 fF before it, R15a); loads within limits | electrical, R15 | 463b48d | open |
+| Clock slew at the registers | 150 ps at typical | 152.38 ps at `u_engine.mask_held[7]_reg` | clocks, R15 | 463b48d | open |
 | Power and IR drop | reported, 3% | the check stopped on the new cells' names | power, ir, R15a | 463b48d | open |
 | Whole DRC deck | no marker | pass on F1's first ECO layout, not run on R15 | drc, D2 | 794a007 | open |
 | Base rebuild | release 1.1 GDS bit for bit | 0d80cff010f6dbf2, equal to R14 | R15 base | 05ca2ec | closed |
