@@ -45,10 +45,17 @@ proc placement_state {} {
   return $state
 }
 
-# In round 2 the cells of round 1 are start cells too
+# The cells that round 1 added stay free to move and change size in round 2
+if {$eco_round == 2} {
+  set stream [open $::env(BUILD_DIR)/eco/added_cells.txt]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    dict set patch_cells $name 1
+  }
+  close $stream
+}
 set start_cells {}
 foreach inst [$block getInsts] {
-  if {$eco_round == 1 && [dict exists $patch_cells [$inst getName]]} {
+  if {[dict exists $patch_cells [$inst getName]]} {
     continue
   }
   dict set start_cells [$inst getName] 1
@@ -216,6 +223,29 @@ if {$eco_round == 1} {
         puts [format "clock: %s joins %s, %.0f um from its buffer" $name $net_name $distance]
       }
     }
+  }
+}
+
+# Each new gate is a single-size cell that drives eight registers spread
+# over up to 100 um of rows. Coupling was 40% of such a net's capacitance
+# on run R15, where one gate's registers saw 152 ps of clock slew at
+# typical (limit 150), so the gated nets take double spacing above Metal1.
+if {$eco_round == 1} {
+  set widths   {}
+  set spacings {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set factor [expr {[$layer getName] eq "Metal1" ? 1.0 : 2.0}]
+    lappend widths   [$layer getName] [expr {double([$layer getWidth]) / $dbu}]
+    lappend spacings [$layer getName] [expr {$factor * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name clock_gated_spacing -width $widths -spacing $spacings
+  foreach name [dict get $patch clock_gates_added] {
+    set net [[[$block findInst $name] findITerm GCLK] getNet]
+    assign_ndr -ndr clock_gated_spacing -net [$net getName]
+    puts "clock: [$net getName] takes double spacing"
   }
 }
 
@@ -494,6 +524,10 @@ if {[llength [moved_start_cells]]} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Long-life data transition limit, and the repair's margin below it
+set max_slew      0.8
+set repair_margin 20
+
 # Start nets that no step changed are kept from buffering. Start cells
 # are not marked, since the resizer then refuses a buffer at their pins;
 # a start cell that repair resized or removed stops the run below.
@@ -508,6 +542,32 @@ if {$eco_round == 1} {
     dict set touched $name 1
   }
   close $stream
+
+  # The first round's long nets run beside start nets, and their coupling
+  # took start nets from 0.56 to 0.88 ns of slew at sign-off on run R15
+  # with neither net changed. Every net over the repair's own target on
+  # the first round's extraction is opened to repair. The extraction is
+  # nominal, and sign-off's slow corner reads about 10% more.
+  set slew_target [expr {$max_slew * (1 - $repair_margin / 100.0)}]
+  set_max_transition $slew_target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $max_slew [current_design]
+  set lines [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report]
+  if {[llength $lines] / 2 != [regexp -all {\(VIOLATED\)} $report]} {
+    error "unread lines in the slew and load report"
+  }
+  set opened 0
+  foreach {- pin_name} $lines {
+    set pin [get_pins $pin_name]
+    set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    if {![dict exists $touched $net]} {
+      dict set touched $net 1
+      incr opened
+    }
+  }
+  puts "$opened start nets over [format %.2f $slew_target] ns of slew opened to repair"
 }
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -529,17 +589,17 @@ foreach net [$block getNets] {
 }
 puts "[dict size $touched] nets open to repair"
 
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns 0 -max_passes 3
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 # A restored cell keeps its old size, so its nets are buffered instead
 if {[restore_start_sizes]} {
-  if {[catch {repair_design -slew_margin 15 -cap_margin 15} message]} {
+  if {[catch {repair_design -slew_margin $repair_margin -cap_margin $repair_margin} message]} {
     puts "repair round on restored cells stopped: $message"
   }
   restore_start_sizes
@@ -571,7 +631,8 @@ if {$eco_round == 1} {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_cells $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -708,11 +769,17 @@ if {[file exists $stage_dir/route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/route_drc.rpt]]
 }
 set added 0
+set stream [open $stage_dir/added_cells.txt w]
 foreach inst [$block getInsts] {
-  if {![dict exists $placed_before [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+  if {[dict exists $start_cells [$inst getName]] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    continue
+  }
+  puts $stream [$inst getName]
+  if {![dict exists $placed_before [$inst getName]]} {
     incr added
   }
 }
+close $stream
 set stream [open $stage_dir/figures.txt w]
 puts $stream [format "%-24s %8d" "cells added"    $added]
 puts $stream [format "%-24s %8d" "rerouted nets"  $rerouted]
