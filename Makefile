@@ -507,18 +507,24 @@ $(ECO_BUILD)/patch/$(TOP).odb: $(ECO_BUILD)/stamps/patch
 	  --netlist $(ECO_BUILD)/synth/$(TOP).v --liberty $(CELL_LIBERTY) --prefix eco_$(ECO)_ \
 	  --whole $(ECO_WHOLE) --out-db $@ --report $(ECO_BUILD)/patch/patch.json)
 
-# Two rounds, as in the release: the patch placed, joined and routed on the
-# start parasitics, then repaired on its own extraction
+# Three rounds: the patch placed, joined and routed on the start
+# parasitics, then two repairs, each on the round before's extraction. The
+# last round writes eco2, where the release's final stage reads.
 $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/patch/$(TOP).odb FORCE
 	$(call stamp,$< $(ECO_BUILD)/patch/patch.json $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef \
 	  $(BUILD)/scan/chains.txt $(ECO_LAYOUT_IN))
 $(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/stamps/eco
 	$(call eco_stage,eco,ECO_ROUND=1 BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_layout.tcl)
 
-$(ECO_BUILD)/stamps/eco2: $(ECO_BUILD)/eco/$(TOP).odb FORCE
+$(ECO_BUILD)/stamps/eco_repair: $(ECO_BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$< $(ECO_BUILD)/eco/$(TOP).spef $(ECO_LAYOUT_IN))
+$(ECO_BUILD)/eco_repair/$(TOP).odb: $(ECO_BUILD)/stamps/eco_repair
+	$(call eco_stage,eco_repair,ECO_ROUND=2 BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_layout.tcl)
+
+$(ECO_BUILD)/stamps/eco2: $(ECO_BUILD)/eco_repair/$(TOP).odb FORCE
+	$(call stamp,$< $(ECO_BUILD)/eco_repair/$(TOP).spef $(ECO_LAYOUT_IN))
 $(ECO_BUILD)/eco2/$(TOP).odb: $(ECO_BUILD)/stamps/eco2
-	$(call eco_stage,eco2,ECO_ROUND=2 BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_layout.tcl)
+	$(call eco_stage,eco2,ECO_ROUND=3 BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_layout.tcl)
 
 # The release's own final stage and stream-out
 $(ECO_BUILD)/stamps/final: $(ECO_BUILD)/eco2/$(TOP).odb FORCE

@@ -6,12 +6,14 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] trunk_wiring.tcl]
 package require json
 
-# The first round places and joins the patch on the start parasitics, the
-# second repairs on the first round's extraction
-set eco_round $::env(ECO_ROUND)
-set base_dir  $::env(BASE_BUILD_DIR)
-set input_db  [dict get [list 1 $::env(BUILD_DIR)/patch 2 $::env(BUILD_DIR)/eco] $eco_round]/$top_module.odb
-set stage_dir $::env(BUILD_DIR)/[dict get {1 eco 2 eco2} $eco_round]
+# The first round places and joins the patch on the start parasitics, and
+# each later round repairs on the round before's extraction
+set eco_round   $::env(ECO_ROUND)
+set base_dir    $::env(BASE_BUILD_DIR)
+set round_dirs  {0 patch 1 eco 2 eco_repair 3 eco2}
+set earlier_dir $::env(BUILD_DIR)/[dict get $round_dirs [expr {$eco_round - 1}]]
+set input_db    $earlier_dir/$top_module.odb
+set stage_dir   $::env(BUILD_DIR)/[dict get $round_dirs $eco_round]
 file mkdir $stage_dir
 set_thread_count $threads
 
@@ -45,9 +47,9 @@ proc placement_state {} {
   return $state
 }
 
-# The cells that round 1 added stay free to move and change size in round 2
-if {$eco_round == 2} {
-  set stream [open $::env(BUILD_DIR)/eco/added_cells.txt]
+# The cells of earlier rounds stay free to move and change size
+if {$eco_round > 1} {
+  set stream [open $earlier_dir/added_cells.txt]
   foreach name [split [string trim [read $stream]] "\n"] {
     dict set patch_cells $name 1
   }
@@ -412,7 +414,7 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 if {$eco_round == 1} {
   set spef_dir $base_dir/final
 } else {
-  set spef_dir $::env(BUILD_DIR)/eco
+  set spef_dir $earlier_dir
 }
 foreach corner {slow fast} {
   set spef $spef_dir/${top_module}_$corner.spef
@@ -531,13 +533,13 @@ set repair_margin 20
 # Start nets that no step changed are kept from buffering. Start cells
 # are not marked, since the resizer then refuses a buffer at their pins;
 # a start cell that repair resized or removed stops the run below.
-# The second round repairs the nets that the first one changed
+# A later round repairs the nets that the earlier ones changed
 if {$eco_round == 1} {
   foreach name [dict get $patch nets_touched] {
     dict set touched $name 1
   }
 } else {
-  set stream [open $::env(BUILD_DIR)/eco/changed_nets.txt]
+  set stream [open $earlier_dir/changed_nets.txt]
   foreach name [split [string trim [read $stream]] "\n"] {
     dict set touched $name 1
   }
