@@ -228,29 +228,6 @@ if {$eco_round == 1} {
   }
 }
 
-# Each new gate is a single-size cell that drives eight registers spread
-# over up to 100 um of rows. Coupling was 40% of such a net's capacitance
-# on run R15, where one gate's registers saw 152 ps of clock slew at
-# typical (limit 150), so the gated nets take double spacing above Metal1.
-if {$eco_round == 1} {
-  set widths   {}
-  set spacings {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-      continue
-    }
-    set factor [expr {[$layer getName] eq "Metal1" ? 1.0 : 2.0}]
-    lappend widths   [$layer getName] [expr {double([$layer getWidth]) / $dbu}]
-    lappend spacings [$layer getName] [expr {$factor * [$layer getSpacing] / $dbu}]
-  }
-  create_ndr -name clock_gated_spacing -width $widths -spacing $spacings
-  foreach name [dict get $patch clock_gates_added] {
-    set net [[[$block findInst $name] findITerm GCLK] getNet]
-    assign_ndr -ndr clock_gated_spacing -net [$net getName]
-    puts "clock: [$net getName] takes double spacing"
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Scan: new flops stitched into a chain of their own clock
 # ----------------------------------------------------------------------------
@@ -517,6 +494,85 @@ if {$eco_round == 1} {
   }
   detailed_placement -max_displacement {400 100}
 }
+
+# ----------------------------------------------------------------------------
+# Gated clock nets
+# ----------------------------------------------------------------------------
+
+# A new gate is a single-size cell, and its 8 registers on 250 um of net saw
+# 152 ps of clock slew at typical on run R15 (limit 150). The gate keeps
+# the registers on one side of their median, and a clock buffer at the
+# centre of the other side drives the rest. Double spacing on the gated
+# nets, tried on run R16, gave 223 ps, because sign-off's extraction then
+# grounds the whole capacitance, so a rule left by that run is taken off.
+set gated_fanout 4
+set gated_buffer sg13g2_buf_4
+set split 0
+foreach name [dict get $patch clock_gates_added] {
+  set gate  [$block findInst $name]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[$gated getNonDefaultRule] ne "NULL"} {
+    $gated setNonDefaultRule NULL
+    dict set touched [$gated getName] 1
+  }
+  set registers {}
+  foreach iterm [loads $gated] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $registers] <= $gated_fanout} {
+    continue
+  }
+
+  set spread {}
+  foreach axis {1 2} {
+    set values [lsort -integer [lmap entry $registers {lindex $entry $axis}]]
+    lappend spread [expr {[lindex $values end] - [lindex $values 0]}]
+  }
+  set axis [expr {[lindex $spread 0] >= [lindex $spread 1] ? 1 : 2}]
+  set registers [lsort -integer -index $axis $registers]
+  set half [expr {[llength $registers] / 2}]
+
+  set buffer_name [regsub {\.u_cell$} $name .u_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gated_buffer] $buffer_name]
+  set buffered [odb::dbNet_create $block [regsub {\.u_cell$} $name .buffered_clock]]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $buffered
+  set sum_x 0
+  set sum_y 0
+  foreach entry [lrange $registers $half end] {
+    lassign $entry iterm x y
+    $iterm disconnect
+    $iterm connect $buffered
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {[llength $registers] - $half}]
+  set buffer_x [expr {$sum_x / $count}]
+  set buffer_y [expr {$sum_y / $count}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+
+  set sum_x $buffer_x
+  set sum_y $buffer_y
+  foreach entry [lrange $registers 0 [expr {$half - 1}]] {
+    lassign $entry iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / ($half + 1)}] [expr {$sum_y / ($half + 1)}]
+  dict set touched [$gated getName] 1
+  dict set touched [$buffered getName] 1
+  incr split
+  puts "clock: $buffer_name drives [expr {[llength $registers] - $half}] of the $name registers"
+}
+if {$split} {
+  global_connect
+  detailed_placement -max_displacement {400 100}
+}
+
 check_placement -verbose
 if {[llength [moved_start_cells]]} {
   error "start cells moved: [lrange [moved_start_cells] 0 9]"
