@@ -15,8 +15,8 @@ record = json.load(open(args.record))
 removed = sorted(name.replace("\\", "") for name in record["cells_removed"])
 sinks = sorted(name.replace("\\", "") for name in record["registers_added"] + record["clock_gates_added"])
 
-# The layout stage puts a clock buffer behind each new gate for half of its
-# registers, named after the gate's own cell
+# The layout stage puts a clock buffer behind each new gate for the registers
+# that the gate does not keep, named after the gate's own cell
 buffers = sorted(name.removesuffix(".u_cell") + ".u_buffer" for name in record["clock_gates_added"])
 
 
@@ -37,7 +37,7 @@ text = f"""# ===================================================================
 [frozen]
 start  = "$base/final/anmf.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "cells of the cones that the patch replaced are removed, the new mask registers and their clock gates join leaf buffers of the tree, and a buffer behind each new gate drives half of its registers"
+reason = "cells of the cones that the patch replaced are removed, the new mask registers and their clock gates join leaf buffers of the tree, and a buffer behind each new gate drives the registers that the gate does not keep"
 except = {toml_list(removed + sinks + buffers)}
 """
 open(args.out, "w").write(text)

@@ -500,13 +500,16 @@ if {$eco_round == 1} {
 # ----------------------------------------------------------------------------
 
 # A new gate is a single-size cell, and its 8 registers on 250 um of net saw
-# 152 ps of clock slew at typical on run R15 (limit 150). The gate keeps
-# the registers on one side of their median, and a clock buffer at the
-# centre of the other side drives the rest. Double spacing on the gated
-# nets, tried on run R16, gave 223 ps, because sign-off's extraction then
-# grounds the whole capacitance, so a rule left by that run is taken off.
-set gated_fanout 4
-set gated_buffer sg13g2_buf_4
+# 152 ps of clock slew at typical on run R15 (limit 150). Its output slew
+# rises about 4.5 ps for each fF of load. The gate keeps its 3 nearest
+# registers, and a clock buffer beside it drives the rest. With half of the
+# registers on a buffer at their own centre (run R16b), the gated net still
+# spanned the group and carried up to 41 fF (174 ps). Double spacing on the
+# gated nets, tried on run R16, gave 223 ps, because sign-off's extraction
+# then grounds the whole capacitance, so a rule left by that run is taken
+# off.
+set gated_registers 3
+set gated_buffer    sg13g2_buf_4
 set split 0
 foreach name [dict get $patch clock_gates_added] {
   set gate  [$block findInst $name]
@@ -515,24 +518,18 @@ foreach name [dict get $patch clock_gates_added] {
     $gated setNonDefaultRule NULL
     dict set touched [$gated getName] 1
   }
+  lassign [$gate getLocation] gate_x gate_y
   set registers {}
   foreach iterm [loads $gated] {
     if {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend registers [list $iterm {*}[[$iterm getInst] getLocation]]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend registers [list $iterm [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
     }
   }
-  if {[llength $registers] <= $gated_fanout} {
+  if {[llength $registers] <= $gated_registers} {
     continue
   }
-
-  set spread {}
-  foreach axis {1 2} {
-    set values [lsort -integer [lmap entry $registers {lindex $entry $axis}]]
-    lappend spread [expr {[lindex $values end] - [lindex $values 0]}]
-  }
-  set axis [expr {[lindex $spread 0] >= [lindex $spread 1] ? 1 : 2}]
-  set registers [lsort -integer -index $axis $registers]
-  set half [expr {[llength $registers] / 2}]
+  set registers [lsort -integer -index 1 $registers]
 
   set buffer_name [regsub {\.u_cell$} $name .u_buffer]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gated_buffer] $buffer_name]
@@ -540,33 +537,17 @@ foreach name [dict get $patch clock_gates_added] {
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $gated
   [$buffer findITerm X] connect $buffered
-  set sum_x 0
-  set sum_y 0
-  foreach entry [lrange $registers $half end] {
-    lassign $entry iterm x y
+  foreach entry [lrange $registers $gated_registers end] {
+    set iterm [lindex $entry 0]
     $iterm disconnect
     $iterm connect $buffered
-    incr sum_x $x
-    incr sum_y $y
   }
-  set count [expr {[llength $registers] - $half}]
-  set buffer_x [expr {$sum_x / $count}]
-  set buffer_y [expr {$sum_y / $count}]
-  $buffer setLocation $buffer_x $buffer_y
+  $buffer setLocation $gate_x $gate_y
   $buffer setPlacementStatus PLACED
-
-  set sum_x $buffer_x
-  set sum_y $buffer_y
-  foreach entry [lrange $registers 0 [expr {$half - 1}]] {
-    lassign $entry iterm x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $gate setLocation [expr {$sum_x / ($half + 1)}] [expr {$sum_y / ($half + 1)}]
   dict set touched [$gated getName] 1
   dict set touched [$buffered getName] 1
   incr split
-  puts "clock: $buffer_name drives [expr {[llength $registers] - $half}] of the $name registers"
+  puts "clock: $buffer_name drives [expr {[llength $registers] - $gated_registers}] of the $name registers"
 }
 if {$split} {
   global_connect
