@@ -501,10 +501,8 @@ if {$eco_round == 1} {
 
 # A new gate is a single-size cell, and its 8 registers on 250 um of net saw
 # 152 ps of clock slew at typical on run R15 (limit 150). Its output slew
-# rises about 4.5 ps for each fF of load. The gate moves to its tightest
-# group of 3 registers, and a clock buffer beside it drives the rest. The
-# gate's 3 nearest registers lay on all sides of it on run R16c, and left
-# its net at 34 fF (146 ps in the flow's extraction). With half of the
+# rises about 4.5 ps for each fF of load. The gate keeps its 3 nearest
+# registers, and a clock buffer beside it drives the rest. With half of the
 # registers on a buffer at their own centre (run R16b), the gated net still
 # spanned the group and carried up to 41 fF (174 ps). Double spacing on the
 # gated nets, tried on run R16, gave 223 ps, because sign-off's extraction
@@ -520,36 +518,18 @@ foreach name [dict get $patch clock_gates_added] {
     $gated setNonDefaultRule NULL
     dict set touched [$gated getName] 1
   }
+  lassign [$gate getLocation] gate_x gate_y
   set registers {}
   foreach iterm [loads $gated] {
     if {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend registers [list $iterm {*}[[$iterm getInst] getLocation]]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend registers [list $iterm [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
     }
   }
   if {[llength $registers] <= $gated_registers} {
     continue
   }
-
-  # The kept registers are the tightest group: each register with its
-  # nearest neighbours, the group of least bounding box chosen
-  set best ""
-  foreach entry $registers {
-    lassign $entry - x y
-    set near [lsort -integer -index 1 [lmap other $registers {
-      list $other [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
-    }]]
-    set group [lmap pair [lrange $near 0 [expr {$gated_registers - 1}]] {lindex $pair 0}]
-    set xs [lsort -integer [lmap member $group {lindex $member 1}]]
-    set ys [lsort -integer [lmap member $group {lindex $member 2}]]
-    set box [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    if {$best eq "" || $box < [lindex $best 0]} {
-      set best [list $box $group]
-    }
-  }
-  set kept [lindex $best 1]
-  set gate_x [expr {round([tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / double([llength $kept]))}]
-  set gate_y [expr {round([tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / double([llength $kept]))}]
-  $gate setLocation $gate_x $gate_y
+  set registers [lsort -integer -index 1 $registers]
 
   set buffer_name [regsub {\.u_cell$} $name .u_buffer]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gated_buffer] $buffer_name]
@@ -557,12 +537,10 @@ foreach name [dict get $patch clock_gates_added] {
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $gated
   [$buffer findITerm X] connect $buffered
-  foreach entry $registers {
-    if {$entry ni $kept} {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $buffered
-    }
+  foreach entry [lrange $registers $gated_registers end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $buffered
   }
   $buffer setLocation $gate_x $gate_y
   $buffer setPlacementStatus PLACED
