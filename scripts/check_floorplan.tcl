@@ -250,21 +250,37 @@ result [expr {![llength $wrong_layer]}] pin_layers "[llength $wrong_layer] pins 
 # Layers
 # ----------------------------------------------------------------------------
 
+# A placed database has no wires, and a routed one (the ECO's) is read
+# through the path iterator, the only way Tcl reaches its shapes
 set top_signal [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set above_top {}
+set path_iterator [odb::new_dbWirePathItr]
+set path          [odb::new_dbWirePath]
+set path_shape    [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] > $top_signal} {
-        lappend above_top [$net getName]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set above 0
+  odb::dbWirePathItr_begin $path_iterator $wire
+  while {!$above && [odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+        set above 1
         break
       }
     }
+  }
+  if {$above} {
+    lappend above_top [$net getName]
   }
 }
 set layer_range [split $signal_layers -]
@@ -280,7 +296,12 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia]} {
-        set layer [[$shape getBlockVia] getTopLayer]
+        # A routed grid also holds the kit's own vias
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        set layer [$via getTopLayer]
       } else {
         set layer [$shape getTechLayer]
       }
