@@ -408,7 +408,9 @@ sign-off. They are given in the following table.
        core needs 5 and the ring 8, so no leaf buffer is added and no trunk
        net is released. Each new gate is placed beside its leaf buffer and
        its registers beside the gate, and the mask data nets are buffered
-       instead.
+       instead. A single-size gate cannot drive 8 registers within the
+       clock slew limit, so it keeps 3 and a clock buffer beside it drives
+       the rest, on a leaf net of the normal rule.
      - ``scripts/check_clock_tree.tcl`` on the ECO layout (skew, clock slew,
        trunk layers and width), and the routing and LVS checks of the ECO
        sign-off run.
@@ -437,18 +439,20 @@ sign-off. They are given in the following table.
 2. Status
 =========
 
-The release 1.2 findings stand as follows on run R15a, the first ECO round
-of the release run. E1 is covered: ``equiv`` passes 6 of 6 items, the
-testbench reads BIN_MASK back after writes of every other register, and
-``frozen`` passes its clock-tree item with the five new gates and the 47
-new registers as the only new sinks. E2 is covered in part: no leaf buffer
-was added and no trunk net rerouted, and ``frozen`` shows the tree
-otherwise unchanged, but the clock tree check did not run on an ECO layout
-and sign-off's clock slew at the typical corner fails on one new gate
-(152.56 ps against 150). E3 is covered: ``frozen`` placement passes with
-the 729 removed cells of the patch and no other, and the antenna check
-passes. E4 is closed. The faults that keep release 1.2 from sign-off are
-recorded in ``runs/bin_mask_eco.rst``, section 4.
+The release 1.2 findings stand as follows on run R16c, the ECO layout
+that passed ``signoff run signoff/anmf_bin_mask.toml --release``. E1 is
+covered: ``equiv`` passes 6 of 6 items, the testbench reads BIN_MASK back
+after writes of every other register, and ``frozen`` passes its clock-tree
+item with the five new gates, their five buffers and the 47 new registers
+as the only clock changes. E2 is covered in part: no leaf buffer was added,
+``frozen`` finds the tree otherwise unchanged, and sign-off's clock check
+passes (143.4 ps of clock slew at the typical corner, against 150), but
+the project's clock tree check fails skew at the slow corner (0.868 ns
+against 0.6 ns, at the registers behind the new gates) and the trunk
+layers on one release trunk net that the second ECO round rerouted. E3 is covered: ``frozen`` placement passes with the
+729 removed cells of the patch and no other, and the antenna check passes.
+E4 is closed. The release run from a clean checkout has not been made
+(``runs/bin_mask_eco.rst``, section 5).
 
 The bench runs listed above pass on the RTL and testbench of commit dc28249,
 and the workload run measures 77 cycles per vector. ``model/test_model.py``

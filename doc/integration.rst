@@ -36,10 +36,11 @@ SDC       ``anmf_func.sdc``,      ``write_sdc`` of each mode's constraints, with
 
 The views of release 1.1 come from run R14 at commit e1825cc, whose
 layout is that of release 1.0 (run R10). Release 1.2 (BIN_MASK, section
-6) is not signed off, and its views were not written or checked, so the
-chip keeps the views of release 1.1. The register adds no port and moves
-no pin, so the LEF's pins and the chip's floorplan do not change; its
-timing arcs on the ring ports may. The aged
+6) passes sign-off on its ECO layout (run R16c), but it has not been
+released from a clean build, so the chip keeps the views of release 1.1.
+The register adds no port and moves no pin, so the LEF's pins and the
+chip's floorplan do not change. Its views are the same files of the same
+writers, and its timing arcs on the ring ports may differ. The aged
 timing, transition and clock-layer results that go with them are given in
 the Linden-ANMF Timing Record, Long-Life Grade.
 
@@ -412,7 +413,7 @@ register rules are given in the Linden-ANMF Interface, sections 4 and 5.
 
 The block has full scan on 8 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and no chain crosses a domain. The chains of the final
-netlists of release 1.1 (run R14) and release 1.2 (run R15), whose 47 new
+netlists of release 1.1 (run R14) and release 1.2 (runs R15 and R16c), whose 47 new
 registers join chains of their own clock, are given in the following table.
 
 =========  ==========  ===============  ===============

@@ -20,25 +20,27 @@ The change is a functional ECO on the release 1.1 database. The RTL,
 testbench and flow scripts of release 1.1 stay as they are, and the base
 build still gives its GDS bit for bit (0d80cff010f6dbf2). The RTL,
 testbench and model changes are patches in ``eco/bin_mask/``. The ECO adds
-47 registers and 5 clock gates, and the patch replaces the ring slice's
-register cones whole and one load of the detector's result valid, with 836
-cells in and 729 out before repair. No start cell moves, no leaf buffer is
-added and no clock trunk is rerouted. The method and the runs are recorded
-in ``runs/bin_mask_eco.rst``.
+47 registers, 5 clock gates and a clock buffer behind each gate, and the
+patch replaces the ring slice's register cones whole and one load of the
+detector's result valid, with 836 cells in and 729 out before repair. No
+start cell moves, no leaf buffer is added and no clock trunk is rerouted.
+The method and the runs are recorded in ``runs/bin_mask_eco.rst``.
 
-The release run is R15. Its base, built from an empty build folder in a
-clean clone of commit 05ca2ec, repeated run R14's stage outputs and GDS.
-Its ECO stages ran at commit 463b48d on that base. The first ECO round,
-taken through the final stage (run R15a), passes equivalence with the new
-netlist, gate simulation, the frozen comparison with release 1.1, timing
-in every mode and corner, crossings and constraints, and fails on 97 open
-nets, on slew, on one new clock gate's slew at the typical corner, and in
-the power and drop checks. The second round kept the open nets. Release
-1.2 is therefore not signed off, and release 1.1 stays the signed-off
-release. The faults and their next fixes are in ``runs/bin_mask_eco.rst``,
-section 4. The hand-off views of 1.2 were not written or checked.
+The ECO layout of 1.2 is run R16c, on the base of run R15, which was built
+from an empty build folder in a clean clone of commit 05ca2ec and repeated
+run R14's stage outputs and GDS. ``signoff run signoff/anmf_bin_mask.toml
+--release`` on R16c gave SIGNOFF PASS, with setup +0.166 ns and hold
++0.060 ns in both modes at every corner, DRC, LVS, antennas, IR drop
+0.145%, power 36.71 mW and the frozen comparison with release 1.1. The
+project's own checks on the ECO layout are listed in the README. The
+layout was built in two parts, the first two ECO rounds at commit 97d51e4
+and the third at commit 65d0e9a, so the release run from a clean checkout
+(``make signoff``, then ``--release``, in one build) has not been made, and
+1.2 is not released. Release 1.1 stays the released block until then. The
+hand-off views of 1.2 were written from R16c's database (their check is
+in the README), and are not handed over.
 
-The testbench of 1.2 runs 43 to 44 seconds under load, over the 40 seconds
+The testbench of 1.2 runs 43 to 49 seconds under load, over the 40 seconds
 that the sign-off command asks for; the command notes it and passes.
 
 2. Release 1.1

@@ -77,14 +77,17 @@ the clock tree check at commit e06539f, run on R10's final database.
 4. Release 1.2
 ==============
 
-Release 1.2 is not signed off, and the figures above stay the block's
-sign-off figures. On run R15a, the first round of the release 1.2 ECO
-taken through the final stage, sign-off's slack check passes all 39 items
-in both modes at every corner (the flow's own figures are setup +0.335 ns
-at slow and hold +0.025 ns at fast). Slew and load fail before the second
-round's repair (3.578 ns and 551 fF worst), and the clock slew at the
-typical corner reaches 152.56 ps on the registers of one new clock gate,
-against sign-off's 150 ps. The clock-trunk check did not run on an ECO
-layout. The ECO added no trunk net and rerouted none, and sign-off's frozen
-comparison finds the clock tree unchanged but for the 52 new sinks.
-
+Release 1.2 is not released, and the figures above stay the block's
+hand-off figures. On run R16c, the release 1.2 ECO layout,
+``signoff run signoff/anmf_bin_mask.toml --release`` passes in both modes
+at every corner, with setup +0.166 ns in func mode at the slow corner and
+hold +0.060 ns at the fast corner. No slew or load limit is broken, and
+the clock slew at the registers is at most 143.4 ps at the typical corner
+(150 ps). The project's clock tree check on R16c passes the clock-path
+transition (worst 0.273 ns at slow, 0.239 ns typical, 0.218 ns fast,
+against 0.4 ns) and the trunk rule and width on all 301 trunk nets, and
+fails two items. Skew within ``clk_core`` is 0.868 ns at the slow corner
+(0.6 ns), with the new registers behind the new gates and their buffers
+at the late end, and 0.561 ns and 0.403 ns at the typical and fast
+corners. The release trunk net ``clock_gate_buffer_net_26`` has 10 wires
+off Metal4 and Metal5 over 1 um after the ECO's second round rerouted it.

@@ -91,6 +91,15 @@ buffered by repair instead. The first round's lines are these::
 These are run R15's lines. The ring registers join four ``clk_ring`` leaf
 buffers 47 to 75 um away.
 
+Each new gate is a single-size cell (``sg13g2_slgcp_1``), and its output
+slew at the typical corner rises about 4.5 ps for each fF of load, so 8
+registers on the rows beside it are too many for the limit of 150 ps at
+the registers. From commit 65d0e9a each gate keeps its 3 nearest
+registers, and an ``sg13g2_buf_4`` beside the gate, named after the gate's
+cell (``u_engine.u_mask_held_gate.u_buffer``), drives the other 4 or 5.
+The buffer's net is a leaf net of the normal rule, so no trunk net is
+added. Section 5 gives the runs that led there.
+
 Each new register goes into a chain of its own clock, after the nearest
 chain register that is not a chain's end, so no chain gains a new end. The
 ring registers go into chain 7. The chain lengths that follow are given in
@@ -271,7 +280,184 @@ stopped in the first round. R15's final database and GDS were written
 before that and were not touched, but the clone's patch stage output is
 now 292b8aa's.
 
-5. Whole-deck DRC
+5. Runs R16 and R16b
+====================
+
+Run R16 took the ECO stages again in R15's clone and on R15's base, with
+the layout script of commit 97d51e4. The patch stage output was that of
+commit 292b8aa, which later commits did not change. The run carried the
+two fixes of R15 that no whole ECO had run (escaped names, and guides of
+their own for nets without any) and three more.
+
+* The gated nets of the new gates took a rule of double spacing above
+  Metal1 (``clock_gated_spacing``), because coupling was 15.3 of the
+  37.1 fF on the held mask's gated net in R15's extraction.
+* Some of R15's slew misses were on start nets that no round changed.
+  ``_157106_`` had the same wire and loads as on R14 and rose from 0.564 to
+  0.883 ns, because first-round repair nets ran beside it (its extracted
+  load rose from 33.0 to 54.6 fF). The second round now reads the slew and
+  load violators over its own target (0.64 ns, 20% below the limit) from
+  the first round's extraction and opens those nets to repair.
+* The second round held the first round's cells as start cells, locked
+  and restored to their old size where a resize overlapped a neighbour,
+  so nets such as ``eco_bin_mask_net_449`` kept 0.99 ns. Those cells now
+  move and change size freely after round 1, and only the nets of cells
+  whose size or place changed lose their wires.
+
+Its rounds gave these lines::
+
+    90 nets given guides of their own
+    cells added 1922, rerouted nets 3225, router markers 0          (round 1)
+    8 start nets over 0.64 ns of slew opened to repair
+    [INFO RSZ-0034] Found 131 slew violations.
+    [INFO RSZ-0038] Inserted 135 buffers in 96 nets.
+    cells added 170, rerouted nets 688, router markers 0            (round 2)
+
+A sign-off run of slack, electrical, clocks, routing and parasitics on
+R16's final database (GDS f7a116051f6a3358) then passed slack (setup
++0.166 ns, hold +0.071 ns), found no open net, and failed as follows::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_bin_mask_cell_406/B1 0.8089 ns (at most 0.8)
+    fail slew/func/typ_1p20V_25C: 216.64 ps (at most 150), u_engine.mask_held[6]_reg/CLK; 39 of 8067 pins over
+
+The open nets and almost all of the slew were cured. The two slew pins are
+on a net that the second round repaired on estimates and then routed
+longer. The clock slew grew on all 39 registers of the new gates. With the
+rule, the extraction gave the gated nets no coupling capacitance and
+grounded all of it. Sign-off's timing read 28.3 fF of wire on R16's held
+mask net, against 14.1 fF on R15's net without the rule, with the gate,
+its registers and their places unchanged. The rule was taken out.
+
+The fixes followed in commits 836fa54 and a781617. The layout now takes
+three rounds, the last writing ``eco2``, where the release's final stage
+reads, and the second writing ``eco_repair``. Each new gate now keeps the
+registers on one side of their median along their wider spread, and an
+``sg13g2_buf_4`` at the centre of the other side drives the rest, so that
+each gated net carries 4 registers and a buffer. The buffers are named
+after their gates' cells (``u_engine.u_mask_held_gate.u_buffer``) and
+stand in the frozen exceptions. A rule that an earlier round left on a
+gated net is taken off.
+
+Run R16b is R16's first two rounds with a third round of commit a781617.
+The second round's folder was renamed ``eco_repair``, and the third round,
+the final stage and the stream-out ran by hand with the Makefile's
+commands, since the changed script invalidates the stamps of rounds 1 and
+2. The third round's lines are these::
+
+    clock: u_engine.u_mask_held_gate.u_buffer drives 4 of the u_engine.u_mask_held_gate.u_cell registers
+    (and the same for the other four gates)
+    2 start nets over 0.64 ns of slew opened to repair
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+    cells added 9, rerouted nets 52, router markers 0
+
+A whole sign-off run with ``--record`` on R16b (GDS 92ddd15aa3344a0e)
+passed 28 checks, among them equiv, frozen (729 removed cells and 57 clock
+changes, all listed), slack (setup +0.162 ns, hold +0.063 ns), electrical,
+routing, parasitics, antenna, power (36.71 mW), ir, lvs, drc, gatesim,
+bench, coverage, mutants and the goals. It failed one::
+
+    FAIL  clocks       14 of 16 items passed, 778 s
+            fail slew/func/typ_1p20V_25C: 169.71 ps (at most 150), cfg_bin_mask[5]_reg/CLK; 12 of 8067 pins over
+
+The 12 pins are the registers that three gates kept. With the buffer at
+the centre of the far half, each gated net still spanned the group, and
+its load was 35 to 41 fF, against about 39 fF for 8 registers on R15. The
+gate's output slew at typical rose about 4.5 ps for each fF across the
+five gates (149 ps at 32.2 fF, 174 ps at 41.2 fF). The lock item was not
+applicable in this run, since the clone had no locked copy beside it
+(``signoff lock`` passed in the clone), and the record item wrote the
+figures of ``anmf_bin_mask`` into ``runs/signoff.csv``.
+
+Commit 65d0e9a then let each gate keep its 3 registers nearest to it and
+put the buffer beside the gate, so that the gated net carries 3 registers
+and one buffer input over a short span, and the buffer drives the other 4
+or 5 registers.
+
+Run R16c is R16's first two rounds again, with a third round of commit
+65d0e9a in place of R16b's, run by hand in the same way (R16b's third
+round folder was kept aside). Its third round's lines are these::
+
+    clock: u_engine.u_mask_held_gate.u_buffer drives 5 of the u_engine.u_mask_held_gate.u_cell registers
+    clock: u_detector.u_mask_gate.u_buffer drives 4 of the u_detector.u_mask_gate.u_cell registers
+    (and 5 for each of the other three gates)
+    2 start nets over 0.64 ns of slew opened to repair
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+    cells added 9, rerouted nets 38, router markers 0
+
+R16c's final GDS is 2128286008594155, and its base's is 0d80cff010f6dbf2.
+The flow's own figures on its final database are setup +0.051 ns at slow
+and hold +0.025 ns at fast. ``signoff run signoff/anmf_bin_mask.toml
+--release`` on R16c gave these lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 448 s
+    PASS  clocks       16 of 16 items passed, 583 s
+    PASS  frozen       7 of 7 items passed, 738 s
+            note: placement: frozen.except allows 729 changes
+            note: clock_tree: frozen.except allows 57 changes
+    PASS  lvs          12 of 12 items passed, 1796 s
+    PASS  drc          3 of 3 items passed, 1902 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS anmf_bin_mask: 31 passed; not applicable: rebuilt, levels, faults
+
+Every other check passed too (design, size, structure, bench, antenna,
+placement, parasitics, electrical, slack, grid, corners, crossings, macros,
+mutants, exceptions, constrained, sdc, coverage, gatesim, power, rtl,
+routing, ir). The figures are setup +0.166 ns (func, slow), hold +0.060 ns
+(fast), power 36.71 mW, IR drop 0.145%, cells added 2,844, removed 729,
+resized 167, moved 0, nets rerouted 5,775.
+
+The worst clock slew at the registers is 143.4 ps at the typical corner
+(``u_engine.mask_held[3]_reg/CLK``, limit 150) and 232.5 ps at the slow
+corner. The record item compared the figures with the rows that the
+``--record`` run on R16b wrote, since a release run may not record.
+
+A tighter choice, in which the gate moves to its tightest group of 3
+registers (commit 0ab948b), was started on a copy of R16's folders and
+stopped in its third round once R16c passed the clock check. It was
+reverted (commit 1c1361e), so the layout script is the one that R16c ran.
+
+What R16c does not show is a rebuild from committed files in one call.
+Its rounds 1 and 2 ran the script of commit 97d51e4 and its round 3 that
+of commit 65d0e9a, whose rounds 1 and 2 differ from 97d51e4's in the gate
+buffers and the round folders. ``make eco-views`` from an empty ECO folder
+at the current commit runs all three rounds with one script, and has not
+been run.
+
+The project's own checks ran on R16c as ``make eco-signoff`` runs them,
+target by target with the final database and GDS held (``make -o``), since
+the changed layout script invalidates the ECO stage stamps. These passed:
+``check-derates`` and its bad input, the four-state reset simulation, the
+internal assertions and the norm-phase proof on the patched RTL with their
+bad inputs, the scan shift through all 8 chains with its cut-chain input,
+and the clock tree check's bad input. ``eco-check-floorplan`` first
+stopped on the routed database (``dbWire getShapes`` does not exist in
+Tcl), and passed with commit f5b99d0. The clock tree check failed in two
+items, at every corner where named::
+
+    FAIL  core_skew        func slow: 0.868 ns over 7865 clock pins (1.638 ns at u_lane.u_inner.product_re[15]_reg/CLK, 2.506 ns at u_engine.mask_held[6]_reg/CLK), limit 0.60 ns
+    PASS  core_skew        func typical: 0.561 ns ...
+    PASS  core_skew        func fast: 0.403 ns ...
+    FAIL  trunk_layers     10 wires off Metal4/Metal5 longer than 1.0 um: clock_gate_buffer_net_26 Metal3 4.04 um, clock_gate_buffer_net_26 Metal2 2.30 um, ...
+    PASS  clock_slew       func slow: 10758 pins, worst 0.273 ns at clock_branch_9/A, limit 0.40 ns, 0 over
+
+The late end of the skew is the new registers behind a buffer: a leaf
+buffer, the single-size gate and then ``sg13g2_buf_4``, where the release's
+own gated registers hang one level higher in the tree. On R15's layout,
+with no buffer, this check was not run. Feeding each new gate from a
+branch net through a leaf buffer of its own (review finding E2) would
+clock it one buffer earlier, but needs the released branch routed under
+the trunk rule. The trunk net ``clock_gate_buffer_net_26`` is a release
+net that no step meant to touch. Its wire has 45 primitives on R14 and
+after R16's first round, and 64, 13 of them Metal2 and Metal3 segments,
+after R16's second round. That round held every trunk net that had a
+wire, and its own check stops on a trunk net in the reroute list, so the
+cause is not yet found. Both items stand in ``signoff/pending``.
+
+6. Whole-deck DRC
 =================
 
 Run D2 is the kit's whole DRC deck, extra rules included
@@ -281,3 +467,11 @@ open nets. It passed (3 of 3 items, 9,116 s). It did not run on a GDS of
 R15, whose layout differs from F1's in the ring slice and in every repair
 cell.
 
+
+Run D3 is the same configuration on R16's GDS (f7a116051f6a3358), which
+has every cell and net of R16c except R16c's third round: the five gate
+buffers, 4 repair buffers and 38 rerouted nets. It was started before
+R16c existed, because the deck takes about two and a half hours. It
+passed (3 of 3 items, 8,892 s), with the notes that the kit's SRAMs are
+black boxes and that density was not checked.
+It did not run on R16c's GDS.

@@ -11,7 +11,8 @@ setup at the slow corner (1.08 V, 125 C) in func mode with the long-life
 derates and 0.26 ns uncertainty, and hold with 0.05 ns, both with ideal clocks
 until a clock tree exists, and from run R1 on they are the sign-off
 command's figures where a sign-off run was made. ``runs/signoff.csv`` is
-written by ``signoff run --record`` on run R10. The DRC column counts
+written by ``signoff run --record``, on run R10 for the rows of ``anmf``
+and on run R16b for those of ``anmf_bin_mask``. The DRC column counts
 the sign-off DRC deck's markers, not the routing check's. Area is the placed
 standard-cell area without the macros.
 
@@ -50,6 +51,10 @@ F1     794a007*  func. ECO   +0.345    0.0        +0.025     n/a       n/a    n/
 D2     794a007*  DRC, deck   n/a       n/a        n/a        n/a       0      n/a         bin_mask_eco.rst
 R15a   463b48d   func. ECO   +0.335    0.0        +0.025     97 open   n/a    n/a         bin_mask_eco.rst
 R15    463b48d   func. ECO   +0.329    0.0        +0.024     97 open   n/a    n/a         bin_mask_eco.rst
+R16    97d51e4   func. ECO   +0.166    0.0        +0.071     0         n/a    n/a         bin_mask_eco.rst
+D3     97d51e4   DRC, deck   n/a       n/a        n/a        n/a       0      n/a         bin_mask_eco.rst
+R16b   a781617*  sign-off    +0.162    0.0        +0.063     0         0      1.39        bin_mask_eco.rst
+R16c   65d0e9a*  sign-off    +0.166    0.0        +0.060     0         0      1.39        bin_mask_eco.rst
 =====  ========  ==========  ========  =========  =========  ========  =====  ==========  ==================================
 
 Run D1 is the sign-off command's DRC with the kit's whole deck, extra
@@ -62,7 +67,13 @@ the whole DRC deck on F1's first GDS. Run R15a is the first ECO round of
 the release 1.2 run R15 (base from an empty build folder at 05ca2ec, ECO
 at 463b48d), taken through the final stage and a partial sign-off run;
 its overflow column gives the open nets that the router left. Row R15
-gives the flow's own figures after R15's second ECO round. Run R11 ran the clock tree stage onwards of
+gives the flow's own figures after R15's second ECO round. Run R16 ran
+the ECO stages again on R15's base at 97d51e4, and its figures are those
+of a sign-off run of slack, electrical, clocks, routing and parasitics.
+Runs R16b and R16c took R16's first two rounds and a third round of the
+starred commit, run by hand, and a whole sign-off run (R16b with
+``--record``, R16c with ``--release``). Run D3 is the whole DRC deck on
+R16's GDS. Run R11 ran the clock tree stage onwards of
 commit 65e60b0 on R10's scan database, and its figures are the flow's own. Runs
 R12 and R13 were release attempts of 1.1 that were stopped, R12 to take the
 dates out of the GDS and SPEF and R13 when its clock tree database showed
