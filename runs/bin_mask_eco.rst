@@ -182,14 +182,14 @@ lines::
     3149 nets rerouted
 
 The repair is large because the copied ring slice cones and the mask
-registers, which moved with their gates, have long nets. The new cells of
-R15's first round are shown in ``runs/bin_mask_eco.png`` (made by
-``flow/eco_picture.py``): the patch's 836 cells in red and the 1,833 repair
-cells and diodes in blue, over the start cells in grey and the macros in
-dark grey. Most lie along the middle band west of the centre, where the
-ring slice's logic sits. The first round
-added 1,833 cells to the patch's 836, and routed with 0 markers after
-three antenna passes.
+registers, which moved with their gates, have long nets. Most of the new
+cells lie along the middle band west of the centre, where the ring slice's
+logic sits (``runs/bin_mask_eco.png``, made by ``flow/eco_picture.py`` on
+the final database of run R16c, section 5: the 2,937 cells that the
+release database lacks, the patch's in red and the repair cells, gate
+buffers and diodes in blue, over the start cells in grey and the macros
+in dark grey). The first round added 1,833 cells to the patch's 836, and
+routed with 0 markers after three antenna passes.
 
 The second round, on the first round's extraction, found 93 slew
 violations, inserted 112 buffers, added 128 cells in all and rerouted 297
