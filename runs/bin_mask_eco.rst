@@ -60,12 +60,13 @@ found no start register whose next state differs from the new netlist. The
 47 new registers differed there only because their clocks join the tree in
 the layout stage, and two multiplier registers were undecided.
 
-``flow/eco_layout.tcl`` then works in two rounds, as the release's own
-routed ECO did. The first removes the fill, locks every start cell, joins
-the new sinks to the clock tree, stitches the new registers into the scan
+``flow/eco_layout.tcl`` then works in rounds. The first removes the fill,
+locks every start cell, joins the new sinks to the clock tree, puts a
+buffer behind each new gate, stitches the new registers into the scan
 chains, places the new cells, repairs on the start parasitics, and routes
-the changed nets round the held clock trunks with antenna repair. The
-second repairs on the first round's extraction. The fill goes back at the
+the changed nets round the held clock trunks with antenna repair. Each
+later round repairs on the round before's extraction; two rounds were used
+up to run R16 and three from commit 836fa54 on. The fill goes back at the
 end of each round, and the release's final stage and stream-out follow.
 
 2. Clock tree and scan

@@ -153,7 +153,7 @@ ihp-sg13g2 kit under `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, macros, pins, power grid and placement into `build/anmf/` |
 | `make gds views` | scan, clock tree, global routing, the clock trunks routed alone, detailed routing round the held trunks, the two rounds of the routed ECO, GDS and the hand-off views (LEF with antenna figures, netlist, SPEF by corner, early and late Liberty by mode and corner, SDC by mode) |
 | `make signoff` | the whole build, the project's own checks (derates, floorplan, four-state, scan shift, clock tree, views, internal assertions, norm-phase proof, each with its bad input) and the sign-off run, then the same for the release 1.2 ECO (`make eco-signoff`) |
-| `make eco-gds eco-views` | the release 1.2 ECO into `build/anmf_bin_mask/`: patched sources, their netlist, the patch on the release database, two layout rounds, final stage, GDS and views |
+| `make eco-gds eco-views` | the release 1.2 ECO into `build/anmf_bin_mask/`: patched sources, their netlist, the patch on the release database, three layout rounds, final stage, GDS and views |
 | `make eco-bench-faults` | plants each fault of `tests/cases/bin_mask` in the patched design and requires the testbench to fail |
 | `signoff run signoff/anmf_full_deck.toml --only drc --out DIR` | the kit's whole DRC deck, extra rules included, on the built GDS (about two and a half hours); `make eco-full-deck` does the same for the ECO's GDS |
 | `make bench` | the testbench alone through `signoff run --only design,bench` |
