@@ -37,8 +37,8 @@ layout was built in two parts, the first two ECO rounds at commit 97d51e4
 and the third at commit 65d0e9a, so the release run from a clean checkout
 (``make signoff``, then ``--release``, in one build) has not been made, and
 1.2 is not released. Release 1.1 stays the released block until then. The
-hand-off views of 1.2 were written from R16c's database (their check is
-in the README), and are not handed over.
+hand-off views of 1.2 were written from R16c's database, and their check
+fails on one arc of the shift views (see the README). They are not handed over.
 
 The testbench of 1.2 runs 43 to 49 seconds under load, over the 40 seconds
 that the sign-off command asks for; the command notes it and passes.

@@ -458,6 +458,16 @@ after R16's second round. That round held every trunk net that had a
 wire, and its own check stops on a trunk net in the reroute list, so the
 cause is not yet found. Both items stand in ``signoff/pending``.
 
+The view check wrote and read every hand-off view of R16c, and passed the
+LEF, the SPEF by corner, both SDC views and the func-mode Liberty views.
+It failed one arc in each of the 6 shift-mode Liberty views::
+
+    FAIL  liberty_shift_fast_late_setup 154 arcs, largest difference +123.5 ps (rst_core_n rise clk_core), mean 0.8 ps, tolerance 5 ps; 1 outside, 0 unmatched
+
+The difference is 16.5 ps at slow and 95.8 ps at typical. Release 1.1's
+views passed the same check, and the cause in the ECO layout is not yet
+found. The item stands in ``signoff/pending``.
+
 6. Whole-deck DRC
 =================
 

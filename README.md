@@ -32,12 +32,14 @@ in a clean clone (commit 05ca2ec, GDS 0d80cff010f6dbf2, equal to run
 R14's). Its first two ECO rounds ran with commit 97d51e4 (run R16) and its
 third round with commit 65d0e9a, by hand, so the ECO layout was not built
 by one `make` call from an empty folder, and `make signoff` was not run on
-it. Two of the project's own checks fail on R16c: skew within `clk_core`
+it. Three of the project's own checks fail on R16c: skew within `clk_core`
 at the slow corner (0.868 ns against 0.6 ns, on the registers behind the
 new gates) and the trunk layer check (10 wires of one release trunk net
-that the second ECO round rerouted). Both stand in `signoff/pending`.
-Release 1.2 is therefore not released: those two checks and the release
-run from a clean checkout remain. The kit's whole DRC deck ran on R16's GDS (run D3), which lacks
+that the second ECO round rerouted), and the view check fails on one arc
+of the shift-mode Liberty views (setup of `rst_core_n`, up to 123.5 ps
+off the flat timing). All three stand in `signoff/pending`. Release 1.2 is
+therefore not released: those checks and the release run from a clean
+checkout remain. The kit's whole DRC deck ran on R16's GDS (run D3), which lacks
 only R16c's third round. The runs and their faults are in
 `runs/bin_mask_eco.rst`, section 5. On the patched RTL the testbench passes
 every run with 77 cycles per vector, coverage and mutants pass (the same
@@ -109,7 +111,7 @@ sign-off run, unless a row names another run.
 | Clock-path transition | 0.4 ns at every pin, corner and mode | worst 0.273 ns slow, 0.239 ns typical, 0.218 ns fast | check_clock_tree, R16c | 65d0e9a | closed |
 | Skew within clk_core | 0.6 ns | 0.868 ns slow (2.506 ns at `u_engine.mask_held[6]_reg`), 0.561 ns typical, 0.403 ns fast | check_clock_tree, R16c | 65d0e9a | open |
 | Clock trunks on Metal4 and Metal5, double width | no exception | 10 wires off Metal4 and Metal5 over 1 um, all on `clock_gate_buffer_net_26`, which ECO round 2 rerouted; rule and width pass on all 301 trunk nets | check_clock_tree, R16c | 65d0e9a | open |
-| Hand-off views | as for release 1.1 | written from R16c; their check had not finished when this table was written | check_views, R16c | 65d0e9a | open |
+| Hand-off views | as for release 1.1 | LEF, SPEF, SDC and func Liberty views pass; the 6 shift Liberty views miss the flat timing of one arc, setup of `rst_core_n` to `clk_core`, by up to 123.5 ps (5 ps) | check_views, R16c | 65d0e9a | open |
 | Whole DRC deck | no marker | 3 of 3 items pass on R16's GDS, which lacks only R16c's third round (5 gate buffers, 4 repair buffers, 38 nets) | drc, D3 | 97d51e4 | closed on R16, not run on R16c |
 | Base rebuild | release 1.1 GDS bit for bit | 0d80cff010f6dbf2, equal to R14 | R15 base, R16c | 05ca2ec | closed |
 | Release run from a clean checkout | `make signoff`, then `--release`, in one build | not run: the ECO layout was built in two parts | | | open |
