@@ -91,3 +91,6 @@ fails two items. Skew within ``clk_core`` is 0.868 ns at the slow corner
 at the late end, and 0.561 ns and 0.403 ns at the typical and fast
 corners. The release trunk net ``clock_gate_buffer_net_26`` has 10 wires
 off Metal4 and Metal5 over 1 um after the ECO's second round rerouted it.
+The shift-mode Liberty views written from R16c differ from the flat
+timing on one arc, the setup of ``rst_core_n`` to ``clk_core``, by up to
+123.5 ps at the fast corner, where the view check allows 5 ps.
