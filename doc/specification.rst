@@ -434,10 +434,14 @@ snapshot ring fills and ``sample_ready`` falls.
 The latency of a segment is counted in ``clk_core`` cycles from the edge at
 which the last word of the vector that completes its training set is
 accepted to the edge at which the report of its first cell in bin 0 is
-transferred. It is exactly 1,047 cycles when that vector arrives with the
-engine, the whitener and the lane idle, no further word is accepted before
-that report, ``report_ready`` is held at 1 and no column of the factor is
-clamped. A clamped column shortens the Cholesky step and the latency.
+transferred. It is exactly 1,047 cycles when that vector trains no later
+segment and arrives with the engine, the whitener and the lane idle, no
+further word is accepted before that report, ``report_ready`` is held at 1
+and no column of the factor is clamped. It is 1,083 cycles under the same
+conditions when that vector also trains the segment two later, as the
+completing vector of segments 1 to G - 3 does, because the engine makes both
+accumulation passes of a vector before it starts the Cholesky step. A
+clamped column shortens the Cholesky step and the latency.
 
 4. Memories
 ===========
@@ -1104,7 +1108,9 @@ The items below are open.
   trunk width of section 6. The clock tree check counts them with the via
   stacks and not as trunk wires.
 * No mode times scan capture (``scan_en`` 0, ``test_mode`` 1).
-* The write spacing of section 5.3 and the status delay rest on a derivation.
-  The testbench still spaces channel writes by 8 ``clk_ring`` cycles and
-  repeats a steering write that is dropped while the core runs, so no run
-  checks them (Linden-ANMF Design Review, section 1, finding R18).
+* The write spacing and the status delay of section 5.3 rest on a
+  derivation for wire delays of up to 16 ns. The testbench spaces channel
+  writes by 8 ``clk_ring`` cycles and STEER_DATA writes by 10, and fails a
+  run when a steering write is dropped at that spacing while the core runs,
+  but simulation has no wire delay, so no run exercises the derivation's
+  worst case (Linden-ANMF Design Review, section 1, finding R18).
