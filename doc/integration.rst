@@ -496,9 +496,10 @@ core alone     CORE_RESET is set and CONTROL.enable is cleared. THRESHOLD, LOADI
                read 0, clears the sticky bits, loads and commits all 64 steering
                elements, waits for STEER_VALID and sets enable.
 ring alone     The registers return to their reset values and the core stops. The
-               steering set in the core stays valid. The host waits 8 ``clk_ring``
-               cycles after the pin rises and then for BUSY to read 0, writes
-               GEOMETRY, LOADING and THRESHOLD again and sets enable.
+               steering set in the core stays valid. If a COMMIT was written just
+               before the reset, the host loads and commits the set again. The host
+               waits 8 ``clk_ring`` cycles after the pin rises and then for BUSY to
+               read 0, writes GEOMETRY, LOADING and THRESHOLD again and sets enable.
 both           The host follows the start-up sequence of section 6.1.
 =============  ==========================================================================
 

@@ -52,7 +52,8 @@ it is in reset.
 
 ``sample_ready`` is 0 while the core is in reset, while the core does not run
 (its copy of CONTROL.enable or its steering valid flag is 0), and while the
-snapshot ring has no free vector. The source may raise or drop
+snapshot ring has no free vector. Otherwise it is 1, at most one cycle
+after the last of these conditions ends. The source may raise or drop
 ``sample_valid`` in any cycle. With ``report_ready`` held at 1 the block
 sustains one vector (8 words) per 128 ``clk_core`` cycles. Faster input is absorbed by the ring of 128
 vectors, less the vectors still in use, and is then held off by
@@ -158,8 +159,10 @@ Writes to CONTROL, THRESHOLD, LOADING, GEOMETRY, STEER_DATA, COMMIT and
 BIN_MASK use the channel to the core. Such a write frame must start at least 10 ``clk_ring``
 cycles after a STEER_DATA write and at least 8 cycles after any other of
 these writes, and writes at these spacings are never dropped for a busy
-channel, except during the re-send after a reset (section 7.2). A write
-that uses the channel while it is busy is dropped and sets STATUS.ERROR.
+channel, except during the re-send after a reset (section 7.2). A channel
+write that starts closer is taken, or dropped with ERROR, which is free. A
+write that uses the channel while it is busy is dropped and sets
+STATUS.ERROR.
 The core copy of a register changes within 86.3 ns of the ring register. The
 derivation of both figures is given in the Linden-ANMF Detector
 Specification, section 5.3.
@@ -208,7 +211,10 @@ fall in one cycle, the event wins.
 Bit    Name                Access  Set while, or set when
 =====  ==================  ======  ==================================================================
 0      ERROR               W1C     a write is dropped or a commit is rejected (section 5.3)
-1      CORE_RESET          W1C     the ring slice sees a core reset
+1      CORE_RESET          W1C     the ring slice sees a core reset begin, once per reset, so a
+                                   clear during the reset holds (0 after a reset of both, and free
+                                   for a core reset that begins within 5 ``clk_ring`` cycles after
+                                   ``rst_ring_n`` rises)
 2      FRAMING             W1C     an accepted word has a wrong ``sample_first``
 3      COMMIT_PENDING      RO      a COMMIT write is accepted, until the core applies or rejects it,
                                    or the core is reset, and while the core reports a pending commit
@@ -287,6 +293,8 @@ Steering memory                  steering write and whitener read        whitene
                                                                          channel stays busy
 Active steering bank             commit and a whitener segment start     the bank swaps at the next whitener start,
                                                                          never during its reads
+Active steering bank             COMMIT and a ring reset within 86.3 ns  the commit is applied or discarded, which
+                                 of its acceptance                       is free
 Channel                          channel write while busy                dropped, ERROR
 Commit                           STEER_DATA or COMMIT while pending      dropped, ERROR
 THRESHOLD, LOADING               change and segment start                the core copy at the Cholesky start
@@ -370,5 +378,7 @@ then read STATUS until BUSY is 0 before its first channel write. STEER_DATA
 and COMMIT writes are dropped while the slice still sees the core in reset.
 Writes to CONTROL, THRESHOLD, LOADING, GEOMETRY and BIN_MASK in that time
 either change the ring registers and reach the core with the re-send, or
-are dropped with ERROR, and which of the two happens is free. The core still does not
+are dropped with ERROR, and which of the two happens is free. After a ring
+reset alone the re-send has begun before the first write frame can be
+accepted, so such a write is dropped with ERROR. The core still does not
 run after a core reset, because its steering set is no longer valid.
