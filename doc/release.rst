@@ -23,7 +23,9 @@ testbench and model changes are patches in ``eco/bin_mask/``. The ECO adds
 47 registers, 5 clock gates and a clock buffer behind each gate, and the
 patch replaces the ring slice's register cones whole and one load of the
 detector's result valid, with 836 cells in and 729 out before repair. No
-start cell moves, no leaf buffer is added and no clock trunk is rerouted.
+start cell moves. A buffer behind each new gate drives most of its
+registers, and the second ECO round rerouted one release trunk net
+(``clock_gate_buffer_net_26``), which stays open.
 The method and the runs are recorded in ``runs/bin_mask_eco.rst``.
 
 The ECO layout of 1.2 is run R16c, on the base of run R15, which was built

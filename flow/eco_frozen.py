@@ -31,8 +31,9 @@ text = f"""# ===================================================================
 # Placement may lose the {len(removed)} cells of the replaced cones and
 # nothing else. The clock tree may gain the {len(sinks)} new registers and
 # clock gates as sinks of leaf buffers that had free inputs, and one clock
-# buffer behind each new gate. No leaf buffer is added and no trunk net is
-# released. The fill is not compared.
+# buffer behind each new gate, which drives most of that gate's registers.
+# No trunk net is released, but the ECO rounds can reroute one, which the
+# clock tree check reports. The fill is not compared.
 
 [frozen]
 start  = "$base/final/anmf.odb"

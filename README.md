@@ -131,7 +131,8 @@ that this never happens, and the held launches of the simulated runs all
 fall on term 5. Both scripts and their bad inputs in `tests/cases` run in
 `make signoff`, not in `make ci`. The whitener's row-0 term count, which
 survived before, is now caught by the latency check of the backpressure run.
-No sign-off item of release 1.1 is open, and `signoff/pending` is empty, since every sign-off item of release 1.2 passes on R16c.
+Release 1.1 has no open sign-off item. The three open items of release 1.2
+(eco_clock_skew, eco_trunk_layers, eco_views) stand in `signoff/pending`.
 
 The plan estimated about 31,000 cells. Synthesis of the frozen RTL with one
 lane gives 84,350 logic cells (runs P3 and P4), so the planned size is
