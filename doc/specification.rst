@@ -438,10 +438,11 @@ transferred. It is exactly 1,047 cycles when that vector trains no later
 segment and arrives with the engine, the whitener and the lane idle, no
 further word is accepted before that report, ``report_ready`` is held at 1
 and no column of the factor is clamped. It is 1,083 cycles under the same
-conditions when that vector also trains the segment two later, as the
-completing vector of segments 1 to G - 3 does, because the engine makes both
-accumulation passes of a vector before it starts the Cholesky step. A
-clamped column shortens the Cholesky step and the latency.
+conditions when that vector also trains a later segment, as the completing
+vector of segments 1 to G - 3 does, and that of segment 0 when G is 4,
+because the engine makes both accumulation passes of a vector before it
+starts the Cholesky step. A clamped column shortens the Cholesky step and
+the latency.
 
 4. Memories
 ===========
